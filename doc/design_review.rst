@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed by readers who had no part in it and were given only
+the requirements and the plan. Each finding below is a case that fails
+under the plan as first written, with the change that was made and the
+test or run that covers it. Findings R1 to R9 come from the first round,
+S1 to S5 from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With every port disabled, all ten gates close, including the one
+       ahead of the gate control and the bridge, so the next ring packet
+       is never seen.
+     - high
+     - Gate control, bridge core side and enable registers on one ungated
+       branch balanced to leaf latency; enable registers reset open.
+     - bench run ``ring`` (all ports disabled, one re-enabled, traffic);
+       trunk report (ungated sinks)
+   * - R2
+     - A ring write to the contexts of a disabled port meets a stopped
+       region and is lost, and that exchange later leaves in clear.
+     - high
+     - A region runs while a ring request to it is pending; the bridge
+       issues the request once the gate is open.
+     - bench run ``ring`` (install on a disabled port, enable, check)
+   * - R3
+     - Enable registers clocked at the gate's own latency sit 400 ps
+       from the leaves, beyond the 100 ps skew target.
+     - high
+     - Enable registers on the ungated branch at leaf latency; the enable
+       path keeps about 550 ps.
+     - trunk report; gating slack in sign-off timing
+   * - R4
+     - An update at the lookup cannot add a length known only at the end
+       of the frame, so the statistics and overrun check are wrong.
+     - high
+     - The lookup only reads; a separate update at the end of the frame
+       carries offset, length and status.
+     - bench runs ``ctx_order`` and ``random``
+   * - R5
+     - A ring write in the gap of an update's read-modify-write is undone
+       by the write-back, so a cleared exchange stays tracked.
+     - high
+     - One ordered stream of operations per context memory, bypass of the
+       newest value, a later ring write replaces a pending update.
+     - bench run ``ctx_order`` (write swept around an update, back-to-back
+       updates); assertion in ``fpe_ctx_pipe``
+   * - R6
+     - One side of a FIFO reset alone leaves the other side's pointer, so
+       phantom words and mixed frames appear.
+     - high
+     - Both sides of every crossing reset from both pins through a
+       synchronizer on each clock; minimum reset lengths cover the
+       crossing.
+     - bench run ``resets``
+   * - R7
+     - Short data frames handled one at a time fall below line rate.
+     - medium
+     - Header queue so the next lookup and tweak overlap the current
+       frame's blocks.
+     - bench run ``workload`` (runs of short frames, FIGURE port_gbps)
+   * - R8
+     - Seven SRAMs of 233 um cannot each have their own pin channel, and
+       hold on 1,856 SRAM inputs would take thousands of buffers.
+     - medium
+     - Pin edges face each other in pairs across shared channels; port
+       registers above their own partition; SRAM clock pins early.
+     - placed top: layout picture, hold buffer count at SRAM inputs
+   * - R9
+     - A throughput figure in bytes reads 13.573 Gb/s for a design with no
+       back-pressure and fails the 13.598 limit.
+     - medium
+     - The figure counts accepted MAC words times 64 bits over at least
+       20 us with no gap between offered frames.
+     - bench run ``workload``; seen to fail once with the receiving MAC
+       throttled
+   * - S1
+     - Context memories power up random; an entry that looks valid can
+       encrypt an untracked exchange with a random key.
+     - high
+     - After core reset every entry is written with zeros and the port
+       accepts nothing until that is done and firmware enables it;
+       contexts never survive a core reset.
+     - bench runs ``ring`` and ``resets`` (status and ready after reset);
+       gate-level simulation from random memory contents
+   * - S2
+     - MAC and ring delays counted from the mean register arrival hide an
+       input hold miss of about 260 ps behind a 300 ps clock tree.
+     - high
+     - Open; see the pending list.
+     - sign-off timing, hold at the fast corner
+   * - S3
+     - The ring has no back-pressure, so a request that meets a node in
+       reset or busy is lost silently.
+     - high
+     - Every request gets one answer in its own packet: DONE, BUSY or
+       ERROR; firmware repeats a write until DONE; writes are idempotent.
+     - bench runs ``ring`` and ``resets``
+   * - S4
+     - Disabling the last enabled port stops the key store and counters
+       while its last frame is still inside.
+     - medium
+     - A port counts as enabled for the shared regions until its partition
+       is idle; the counters run 8 cycles longer.
+     - bench run ``ring`` (disable during a maximum-size frame)
+   * - S5
+     - A MAC reset clears the record that a frame's start has left, so the
+       cut frame is never ended.
+     - medium
+     - The open-frame flag is cleared only when both resets are asserted
+       together; after a reset the abort word is sent first.
+     - bench run ``resets``

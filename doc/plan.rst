@@ -1,0 +1,322 @@
+Specification of suwon-fpe
+==========================
+
+suwon-fpe is the frame encryption engine of a 16-port 16GFC storage
+encryption switch. One block serves four ports. Frames that the MACs
+redirect to it are parsed, and the payloads of tracked exchanges are
+encrypted (writes) or decrypted (reads) with XTS-AES-256 under the key of
+the exchange's LUN. Every other frame passes unchanged. Firmware installs
+contexts and keys over a ring that joins the four blocks of the switch.
+The block is built in ASAP7 at 1.0 GHz. What is seen at the ports and in
+the registers is specified in *Interface of suwon-fpe*.
+
+Levels and units
+----------------
+
+The block has two levels. The partition ``fpe_port`` holds everything that
+one MAC port needs and is hardened once and placed four times, as
+``u_port0`` to ``u_port3`` along the south edge. The top ``fpe_top`` holds
+the context pipelines, the key store, the ring node with the counters, the
+core clock trunk with its regional gates, and all seven SRAM macros along
+the north edge.
+
+.. list-table:: Units of the partition
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``fpe_mac_rx``
+     - mac_clk
+     - pin registers, CRC-32 check, receive FIFO write
+   * - ``fpe_afifo``
+     - both
+     - asynchronous FIFO of 16 words, Gray pointers through ``fpe_sync``
+   * - ``fpe_parser``
+     - core_clk
+     - header fields, frame class, lookup and update requests, offset and
+       length checks, header queue
+   * - ``fpe_rx_gearbox``, ``fpe_tx_gearbox``
+     - core_clk
+     - 64 to 128 bits and back
+   * - ``fpe_xts``
+     - core_clk
+     - engine control, block scheduling, tweak state
+   * - ``fpe_aes_round``, ``fpe_aes_sbox``
+     - core_clk
+     - combined encrypt and decrypt round, combined S-box
+   * - ``fpe_key_step``
+     - core_clk
+     - AES-256 key expansion on the fly, forward and backward
+   * - ``fpe_gf_mul``
+     - core_clk
+     - tweak times alpha^j
+   * - ``fpe_mac_tx``
+     - mac_clk
+     - transmit FIFO read, CRC-32 regeneration, abort word, pin registers
+
+.. list-table:: Units of the top
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``fpe_ctx_pipe`` (one per port)
+     - lookups, updates and ring accesses of the port's contexts as one
+       ordered stream, with the bypass; memory clearing after reset
+   * - ``fpe_key_store``
+     - round-robin over the four ports and key commits, staging registers,
+       the three key memories
+   * - ``fpe_ring_node``
+     - ring_clk side: forwarding, packet decode and response
+   * - ``fpe_ring_bridge``
+     - request and response handshake between ring_clk and core_clk
+   * - ``fpe_counters``
+     - per-port counters
+   * - ``fpe_gate_ctrl``
+     - control and status registers, regional gate enables
+   * - ``fpe_ram_256x256``, ``fpe_ram_64x256``
+     - SRAM wrappers
+
+Data flow
+---------
+
+A frame enters port i as 64-bit words on ``mac_clk<i>``. The partition
+registers it at the pins, checks its CRC and writes it to the receive
+FIFO, which crosses to ``core_clk``. The parser reads the three header
+words and sends a lookup for a data frame. The top reads the context
+entry, then the key slot, and returns two beats: the context fields with
+the tweak key, then the data key start. The parser reads ahead of the
+engine through a queue of headers, so the next frame's lookup and tweak
+overlap the current frame's blocks.
+
+The gearbox packs the payload into 128-bit blocks. Blocks of a tracked
+frame pass through the XTS engine, and every other word passes around it.
+Both are merged in frame order, unpacked to 64 bits and written to the
+transmit FIFO, which crosses back to ``mac_clk<i>``. The CRC of a tracked
+frame is regenerated on the way out. When the last word of a tracked frame
+has been read, the partition sends an update that adds the frame's length
+to the entry's statistics.
+
+XTS engine
+----------
+
+The engine is a loop of S round units, each with its own key step. S is
+the sizing parameter (``ROUND_UNITS``), planned at 2 and accepted at 2 or
+3. Every operation in the loop carries its own 128-bit state, 256-bit key
+state, tweak and direction, so tweak encryptions (always encrypt, key K2)
+and data blocks (encrypt or decrypt, key K1) mix freely. AES-256 has 14
+rounds, so an operation completes every 14/S cycles.
+
+Decryption starts from the decrypt schedule start (round keys 13 and 14)
+and runs the key expansion backward, so no expanded schedule is stored.
+The tweak of a data unit, AES-256-Enc(K2, i), takes one slot of the loop
+per 32 blocks. ``fpe_gf_mul`` multiplies it by alpha^j for a frame that
+starts inside a data unit, and by alpha for each following block.
+
+Throughput
+~~~~~~~~~~
+
+At S = 2 one operation completes every 7 ns, which is 18.3 Gb/s of
+128-bit blocks. The line rate is 64 bits at 212.5 MHz, 13.6 Gb/s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - MAC words
+     - Time on the link
+     - Operations
+     - Engine time
+   * - maximum size, 2112-byte payload
+     - 268
+     - 1261 ns
+     - 132 blocks and at most 6 tweaks
+     - 966 ns
+   * - short, 16-byte payload
+     - 6
+     - 28.2 ns
+     - 1 block and 1 tweak
+     - 14 ns
+
+A maximum-size payload spans at most six data units when it starts late
+in one. The engine needs 77% of the link time on maximum-size frames and
+half of it on short ones, so it keeps line rate if lookups and tweaks
+overlap the previous frame's blocks.
+
+Lookup and context update
+-------------------------
+
+The lookup schedule is in *Interface of suwon-fpe*, section Lookup
+schedule: the partition captures the last beat 8 cycles after it launches
+the request, against the limit of 10. The spare two cycles allow a
+repeater stage on the top-level wire should placement need one.
+Contention for the key memories from the three other ports and a key
+commit adds at most four cycles.
+
+The context memories have one port and no write mask, so every write
+rewrites the whole entry. ``fpe_ctx_pipe`` therefore takes the
+partition's lookups and updates and the ring's reads and writes of its
+port as one ordered stream. An update reads the entry, adds the frame
+length to ``bytes_done`` (24 bits), compares the offset with
+``expected_offset`` and writes the entry back. Its result is forwarded to
+any later operation of the same 8-bit index while its write is pending,
+and a later ring write replaces it. The add, the index compare and the
+bypass select close in one core cycle.
+
+Receive FIFO depth
+~~~~~~~~~~~~~~~~~~
+
+The receive FIFO holds the words that arrive while a frame waits for its
+lookup and its first tweak: 8 cycles of lookup, 14 cycles of tweak at
+S = 2 and a few cycles of pipeline, about 25 core cycles or 6 MAC words.
+Sixteen entries leave room for a second queued header. The transmit FIFO
+has 16 entries as well.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Reaches
+   * - ``core_clk``
+     - 1.000 ns
+     - chip PLL, north edge
+     - partitions' core sides and the top, through ten regional gates
+   * - ``mac_clk<i>``
+     - 4.705 ns (212.5 MHz +100 ppm)
+     - MAC of port i, south edge
+     - partition i's MAC side
+   * - ``ring_clk``
+     - 10.0 ns
+     - north edge
+     - ring node and the ring side of the bridge
+
+The MAC clocks and the ring clock are asynchronous to ``core_clk`` and to
+each other. The only crossings are the two FIFOs in each partition, the
+ring bridge and the reset synchronizers. In scan shift mode every clock
+runs at 100 MHz.
+
+Trunk and regional gates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters at the north edge centre. A balanced trunk runs south
+to a spine just above the partitions. One regional gate
+(``fpe_clock_gate``) per partition is placed at the top above the
+partition's ``core_clk`` pin, and one per top region: ``ctx0`` to
+``ctx3``, ``keys`` and ``ring``. The ten gates are ahead of every
+``core_clk`` sink except one small ungated branch: the gate enable
+registers, ``fpe_gate_ctrl`` and the core side of ``fpe_ring_bridge``.
+That branch is balanced to the common leaf latency, so it stays inside the
+block-wide skew.
+
+.. list-table:: Clock budgets
+   :header-rows: 1
+
+   * - Target
+     - Budget
+   * - ``core_clk``, port to partition pin through its gate
+     - 250 ps or less
+   * - ``core_clk``, partition pin to register
+     - 350 ps or less; top regions are built to the same latency
+   * - ``core_clk`` skew
+     - 100 ps block-wide, 80 ps within a partition
+   * - ``mac_clk<i>``, port to register
+     - 350 ps or less, skew 80 ps or less
+   * - share of ``core_clk`` sinks behind a regional gate
+     - 95% or more
+
+Each enable register sits beside its gate on the ungated branch. It
+launches at the leaf latency, about 550 ps, and its gate samples at its
+own latency, about 200 ps, one cycle later. The enable path therefore
+keeps about 1000 - 550 + 200 = 650 ps less setup and uncertainty, about
+550 ps, enough for a local wire. No exception is set on any gate enable.
+
+The gate conditions are in *Interface of suwon-fpe*, section Port enable,
+and follow these rules. A partition's gate is open while its port is
+enabled and its context memory cleared, or while it still holds a word.
+A context region is open while its partition's gate is open, while its
+memory is being cleared, or while a ring request to it is pending. The
+key store is open while any partition's gate is open or a ring request to
+it is pending. The ring region is open while any partition's gate is
+open, for 8 cycles after the last one closes so that events in flight are
+counted, or while a ring request to it is pending. The bridge issues a
+request to a region only once its gate has been open for a cycle. The gate
+control and the bridge are never gated, so a ring packet always reopens
+the block, even with every port disabled. The enable registers reset to
+open, and ``test_mode`` or ``scan_en`` forces every gate open.
+
+Resets
+------
+
+Each reset clears its own clock domain, and every crossing sees it. Both
+sides of a FIFO are reset by the same two pins through a reset
+synchronizer on each clock, so a reset of either side clears both, and
+both release only after the last pin is released. The ring bridge is
+reset the same way from ``core_rst_n`` and ``ring_rst_n``. The effects of
+each reset and their minimum lengths are in *Interface of suwon-fpe*,
+section Resets.
+
+The minimum length of 50 ns for every reset comes from the slowest clock
+that must see it. A reset synchronizer on ``ring_clk`` needs two edges,
+20 ns, and the pointers and flags cleared on the other side need two
+edges of their own clock to cross back (up to 9.4 ns on ``mac_clk``).
+50 ns covers both with margin, and it also covers the 16 core cycles after
+which no lookup response can still be on its way to a partition whose
+core side was reset.
+
+The context memories cannot be cleared by a reset. After ``core_rst_n``
+each context pipeline writes its 256 entries with zeros, one a cycle, and
+its port accepts no frame until that is done and firmware has enabled it.
+An entry that powers up with random contents can therefore never track an
+exchange.
+
+Floorplan
+---------
+
+The die is about 1.2 times as wide as tall. The four partitions stand side
+by side on the south edge, port 0 at the west, with their MAC pins on
+their south edge and 8 um channels between them. Every lookup, event,
+configuration and scan pin is on a partition's north edge.
+
+The seven SRAMs stand in one row along the north edge: the context SRAMs
+of ports 0 and 1 to the west, the three key SRAMs in the middle, those of
+ports 2 and 3 to the east. Their pins lie on one side edge in M4, so they
+keep the orientations R0 or MY and face each other in pairs across shared
+channels of at least 10 um, which hold the registers next to the SRAM
+pins. The seven widths add up to 233 um, so the row cannot put every
+context SRAM exactly above its partition. Each port's request and response
+registers therefore stand in the strip above its own partition, and only
+the SRAM-side registers sit in the channels.
+
+The fakeram7 inputs need 50 ps of hold at every corner. Each SRAM clock
+pin is placed about 50 ps ahead of the registers that drive it, inside the
+skew budget, instead of hold buffers on 1,856 inputs.
+
+``core_clk``, ``ring_clk``, the ring, ``core_rst_n``, ``ring_rst_n`` and
+the scan pins are on the north edge. Partitions route on M1 to M6 and the
+top on M1 to M7. M8 and M9 carry only power.
+
+Power grid
+----------
+
+The partition's grid ends in M5 and M6 straps, which are its supply pins.
+The top reaches them from its M8 and M9 mesh. The block is fed from a bump
+array over it, and the drop analysis takes its feed points on the M9
+straps under each bump. The static drop limit of 2% per rail is shared as
+0.5% in the partition and 1.5% at the top, since the drops add. The
+analysis counts 6 mW for each 256x256 SRAM and 3 mW for each 64x256.
+
+Test
+----
+
+Every flop is a scan flop with a synchronous reset, except the reset
+synchronizers. Each clock domain has its own chains: four on ``core_clk``
+and one on ``mac_clk`` in each partition, four on ``core_clk`` and one on
+``ring_clk`` at the top. A partition brings its chains to its north edge,
+and the top brings each chain to its own pair of top ports, so no chain
+crosses between partitions or clocks. The reset synchronizers pass the
+reset pin straight through when ``test_mode`` is high.
