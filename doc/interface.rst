@@ -105,7 +105,8 @@ Each stream is a valid/ready handshake. A word is transferred on a rising
 edge of its ``mac_clk`` at which ``valid`` and ``ready`` are both high.
 Once ``valid`` is high it stays high, with the word unchanged, until the
 word is transferred. ``ready`` may change at any edge and never depends
-combinationally on ``valid``. The block follows these rules on
+combinationally on ``valid``. The block drives ``mac<i>_rx_ready`` from a
+register and uses ``mac<i>_tx_ready`` in the cycle in which it is high. The block follows these rules on
 ``mac<i>_tx_*`` and expects them on ``mac<i>_rx_*``.
 
 A frame is a sequence of words. Its first word has a nonzero ``sof`` and
@@ -113,7 +114,9 @@ its last word a nonzero ``eof``. A frame of one word has both. Byte 0 of
 a frame is ``data[63:56]`` of its first word, byte 7 is ``data[7:0]``.
 Every word is full, except that the last word of a frame carries 4 bytes
 in ``data[63:32]`` when ``half`` is high. ``half`` is low on every other
-word. The last four bytes of a frame are its CRC.
+word. The last four bytes of a frame are its CRC. ``data[31:0]`` of a word
+with ``half`` high carries no byte, and its value on transmit is not
+specified.
 
 .. list-table:: Delimiter codes
    :header-rows: 1
@@ -160,7 +163,7 @@ passes every code unchanged except where an ``eof`` is replaced below.
 
 Words outside a frame that do not carry a nonzero ``sof`` are accepted and
 discarded. A nonzero ``sof`` inside a frame is ignored: the word is taken
-as a word of the open frame. After any reset that reaches a port's MAC
+as a word of the open frame and leaves with ``sof`` = 0. After any reset that reaches a port's MAC
 side, the receive side discards words until the next word with a nonzero
 ``sof``.
 
@@ -271,7 +274,9 @@ to tracked frames alone and may occur together.
      - ``abort``
 
 Note that no tracked payload byte ever leaves in clear. The counter
-``crc_error`` counts every frame with a bad CRC, tracked or not.
+``crc_error`` counts every frame with a bad CRC, tracked or not. Every
+tracked frame counts as ``encrypted`` or ``decrypted``, special case or
+not, and every other frame as ``passed``.
 
 Context update
 ~~~~~~~~~~~~~~
@@ -368,8 +373,10 @@ the words described below. The ring has no back-pressure, and a node never
 holds, drops or inserts a word. Empty cycles are forwarded as empty.
 
 A packet is 19 consecutive valid words, the first with ``start`` high.
-A word with ``start`` high always begins a new packet; a packet cut short
-by a new ``start`` is forwarded unchanged and not executed.
+A word with ``start`` high always begins a new packet. A packet cut short
+by a new ``start`` is not executed and gets no status. Its first word may
+already have been forwarded with ``hop`` reduced by one, or with
+``response`` set if it was addressed to this node.
 
 .. list-table:: Ring packet
    :header-rows: 1
@@ -541,10 +548,13 @@ Port enable
 
 A port accepts frames only while its enable bit is 1 and its context
 memory has been cleared after reset. When the bit is cleared, the port
-finishes the frame it is receiving, then holds ``mac<i>_rx_ready`` low.
-Frames already accepted leave normally. The port is idle once every word
-it accepted has left the block, and its core clock is then stopped until
-it is enabled again or a ring request to its contexts is pending. Ring
+stops at the first frame boundary that its MAC side sees after the change
+and then holds ``mac<i>_rx_ready`` low. A frame whose first word has been
+accepted is always taken whole, and frames already accepted leave
+normally. The port is idle once no word that it accepted remains in the
+core clock domain (up to two words may still wait in the MAC side of the
+transmit path). Its core clock is then stopped until it is enabled again
+or a ring request to its contexts is pending. Ring
 accesses are served whether ports are enabled or not.
 
 Resets
@@ -579,9 +589,11 @@ the block. Every clock must run while a reset is asserted.
 A reset of one side of a crossing (a port's FIFOs, the ring bridge) is
 seen by the other side. Both sides clear their pointers and flags and hold
 ``valid`` and ``ready`` low until both domains are out of reset and the
-cleared state has crossed. ``mac<i>_rx_ready`` is low while port i's MAC
-side, its partition's core side or the core side's reset is asserted, and
-for a few cycles after the last of them is released.
+cleared state has crossed. ``mac<i>_rx_ready`` falls at the first ``mac_clk<i>`` edge after
+``mac_rst_n<i>`` or ``core_rst_n`` is asserted, and a word transferred at
+that edge is discarded. It stays low while either is asserted and for a
+few cycles after the last of them is released. ``ring_out_valid`` falls at
+the first ``ring_clk`` edge after ``ring_rst_n`` is asserted.
 
 A frame whose first word has left on ``mac<i>_tx`` when a reset cuts it is
 ended by a single word with ``eof`` = EOFa (4), ``sof`` = 0, ``half`` = 1
@@ -705,8 +717,9 @@ boundary.
 
 Every lookup gets exactly two response beats, in consecutive cycles and in
 the order of the requests. A partition has at most two lookups
-outstanding. Updates get no response. A lookup returns ``rsp_hit`` low
-and zero keys for a miss.
+outstanding, and its updates are at least four cycles apart. Updates get
+no response. A lookup returns ``rsp_hit`` low and ``rsp_key`` zero on both
+beats for a miss; ``rsp_lba`` and ``rsp_length`` then carry no meaning.
 
 Lookup schedule
 ~~~~~~~~~~~~~~~
@@ -739,7 +752,8 @@ the request.
      - partition captures beat 1
 
 Contention for the key memories from the other three ports and a key
-commit adds at most four cycles.
+commit adds at most four cycles to a lookup with no earlier lookup of its
+port waiting.
 
 Requests that meet
 ------------------
@@ -752,12 +766,12 @@ Requests that meet
    * - lookups, updates, ring reads and ring writes of one context index
      - executed one at a time in the order in which they reach the context
        pipeline; each sees the result of every earlier one. A partition's
-       request reaches it at edge 1, a ring request when the bridge issues
-       it. Requests of the partition win over a ring request in the same
-       cycle.
+       request is ordered at edge 1, a ring request at the edge at which
+       the pipeline accepts it. A partition request captured at that same
+       edge is ordered after the ring request.
    * - an update and a later ring write of the same index
-     - the ring write's value stands; the update's write-back is dropped
-       if it has not happened yet
+     - the ring write's value stands (the ring write waits until no
+       update is in flight)
    * - a ring write and a later update of the same index
      - the update works on the written value
    * - a key commit and a lookup of the same slot

@@ -309,7 +309,8 @@ def transform_frame(entries, key_slots, words):
         tracked = bool(entry.valid) and entry.tag == header.tag
     if not tracked:
         events.append("passed")
-        return FrameResult(list(words), tuple(events))
+        out = [replace(word, sof=0) if position else word for position, word in enumerate(words)]
+        return FrameResult(out, tuple(events))
 
     events.append("encrypted" if entry.encrypt else "decrypted")
     payload = raw[HEADER_BYTES:-CRC_BYTES]
@@ -331,7 +332,7 @@ def transform_frame(entries, key_slots, words):
 
     eof = EOF_ABORT if misaligned or overrun else words[-1].eof
     packed = frame_words(new_raw, words[0].sof, eof)
-    out = [replace(new, sof=old.sof) for new, old in zip(packed, words)]
+    out = [replace(new, sof=0 if position else old.sof) for position, (new, old) in enumerate(zip(packed, words))]
 
     update = None
     if crc_good and not (misaligned or overrun or abort):

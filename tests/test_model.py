@@ -290,11 +290,11 @@ class FrameTest(unittest.TestCase):
             self.assertTrue(result.tracked)
             self.assertNotEqual(payload_of(result.words), payload)
 
-    def test_inner_sof_kept(self):
+    def test_inner_sof_cleared(self):
         words = frame(self.header, self.data[:64])
         words[3] = replace(words[3], sof=4)
         result = self.run_frame(words)
-        self.assertEqual(result.words[3].sof, 4)
+        self.assertEqual(result.words[3].sof, 0)
         self.assertEqual(payload_of(result.words), self.expected(0, self.data[:64]))
 
     def test_zero_payload(self):
