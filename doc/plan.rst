@@ -105,7 +105,11 @@ the sizing parameter (``ROUND_UNITS``), planned at 2 and accepted at 2 or
 3. Every operation in the loop carries its own 128-bit state, 256-bit key
 state, tweak and direction, so tweak encryptions (always encrypt, key K2)
 and data blocks (encrypt or decrypt, key K1) mix freely. AES-256 has 14
-rounds, so an operation completes every 14/S cycles.
+rounds, so an operation completes every 14/S cycles. One combined round
+does not close in one cycle at the slow corner with margin, so each round
+unit has two register stages, cut inside the S-box after the field
+inversion. An operation therefore takes 28 cycles, 2S operations are in
+flight, and the throughput is unchanged.
 
 Decryption starts from the decrypt schedule start (round keys 13 and 14)
 and runs the key expansion backward, so no expanded schedule is stored.
@@ -167,9 +171,9 @@ Receive FIFO depth
 ~~~~~~~~~~~~~~~~~~
 
 The receive FIFO holds the words that arrive while a frame waits for its
-lookup and its first tweak: 8 cycles of lookup, 14 cycles of tweak at
-S = 2 and a few cycles of pipeline, about 25 core cycles or 6 MAC words.
-Sixteen entries leave room for a second queued header. The transmit FIFO
+lookup and its first tweak: 8 cycles of lookup, 28 cycles of tweak and a
+few cycles of pipeline, about 40 core cycles or 9 MAC words. Sixteen
+entries leave room for the words of the next header. The transmit FIFO
 has 16 entries as well.
 
 Clocks
@@ -244,7 +248,9 @@ key store is open while any partition's gate is open or a ring request to
 it is pending. The ring region is open while any partition's gate is
 open, for 8 cycles after the last one closes so that events in flight are
 counted, or while a ring request to it is pending. The bridge issues a
-request to a region only once its gate has been open for a cycle. The gate
+request to a region only once its gate has been open for a cycle. A
+partition's gate also stays open while its MAC reset is asserted and for 7
+cycles after, so that both sides of its FIFOs are cleared. The gate
 control and the bridge are never gated, so a ring packet always reopens
 the block, even with every port disabled. The enable registers reset to
 open, and ``test_mode`` or ``scan_en`` forces every gate open.
