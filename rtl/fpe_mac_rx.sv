@@ -40,6 +40,9 @@ module fpe_mac_rx (
 
   logic        in_frame;
   logic        in_frame_next;
+  logic        pin_transfer;
+  logic        pin_in_frame;
+  logic        pin_in_frame_next;
   logic [31:0] crc;
   logic [31:0] crc_full;
   logic [31:0] crc_head;
@@ -109,6 +112,19 @@ module fpe_mac_rx (
   assign fifo_data[70] = rx_half;
   assign fifo_data[71] = last & (crc_expected != crc_received);
 
+  // Ready looks at the word transferred at this edge, so that a disable
+  // stops the port exactly at the frame boundary instead of one word later.
+  assign pin_transfer = mac_rx_valid & ready;
+  assign pin_in_frame_next = pin_transfer ? (pin_in_frame | (mac_rx_sof != 3'd0)) & (mac_rx_eof == 3'd0) : pin_in_frame;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_in_frame <= 1'b0;
+    end else begin
+      pin_in_frame <= pin_in_frame_next;
+    end
+  end
+
   // Room is needed for the word in the pin register, the word that may be
   // taken at this edge and the one after it, because ready is registered.
   assign room = fifo_free > 5'(take) + 5'(ready);
@@ -117,7 +133,7 @@ module fpe_mac_rx (
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= (enable | in_frame_next) & room;
+      ready <= (enable | pin_in_frame_next) & room;
     end
   end
 
