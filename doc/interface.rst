@@ -283,7 +283,8 @@ Context update
 
 After the last word of a tracked frame has been read by the partition, it
 sends an update with the index, the tag, O[23:0] and P[23:0], unless the
-frame was a special case (bad CRC, partial block, overrun or abort). An
+frame was a special case (bad CRC, partial block, overrun or abort). A
+tracked frame with no payload (P = 0) sends an update too. An
 update reads the entry and writes it back only if the entry is still valid
 and its tag is the frame's tag:
 
@@ -540,8 +541,9 @@ Registers
      - ``update_miss``
      - updates that found no matching entry
 
-A frame is counted once its last word has been read by the partition's
-core side. A counter read may miss events of frames still in flight.
+A frame is counted within about 50 core cycles after its last word has
+been read by the partition's core side. A counter read may miss events of
+frames still in flight.
 
 Port enable
 ~~~~~~~~~~~
@@ -593,7 +595,9 @@ cleared state has crossed. ``mac<i>_rx_ready`` falls at the first ``mac_clk<i>``
 ``mac_rst_n<i>`` or ``core_rst_n`` is asserted, and a word transferred at
 that edge is discarded. It stays low while either is asserted and for a
 few cycles after the last of them is released. ``ring_out_valid`` falls at
-the first ``ring_clk`` edge after ``ring_rst_n`` is asserted.
+the first ``ring_clk`` edge after ``ring_rst_n`` is asserted. Likewise a
+word may still be transferred on ``mac<i>_tx`` at the first ``mac_clk<i>``
+edge after a reset is asserted, and none after it.
 
 A frame whose first word has left on ``mac<i>_tx`` when a reset cuts it is
 ended by a single word with ``eof`` = EOFa (4), ``sof`` = 0, ``half`` = 1
