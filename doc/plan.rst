@@ -107,8 +107,8 @@ state, tweak and direction, so tweak encryptions (always encrypt, key K2)
 and data blocks (encrypt or decrypt, key K1) mix freely. AES-256 has 14
 rounds, so an operation completes every 14/S cycles. One combined round
 does not close in one cycle at the slow corner with margin, so each round
-unit has two register stages, cut inside the S-box after the field
-inversion. An operation therefore takes 28 cycles, 2S operations are in
+unit has two register stages, cut inside the S-box after the inverse of
+the GF(2^4) determinant. An operation therefore takes 28 cycles, 2S operations are in
 flight, and the throughput is unchanged.
 
 Decryption starts from the decrypt schedule start (round keys 13 and 14)

@@ -1,12 +1,12 @@
 module fpe_aes_round (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         encrypt,
-  input  logic         last,
+  input  logic [15:0]  encrypt,
   input  logic [127:0] state_in,
   input  logic [127:0] round_key,
-  input  logic [127:0] tweak,
-  output logic [127:0] state_out
+  input  logic [127:0] whitening,
+  output logic [127:0] state_out,
+  output logic [127:0] final_out
 );
 
   function automatic logic [7:0] xtime(input logic [7:0] value);
@@ -47,33 +47,37 @@ module fpe_aes_round (
     return {b0 ^ even, b1 ^ odd, b2 ^ even, b3 ^ odd};
   endfunction
 
+  // Every byte lane has its own copy of the direction in both stages, so
+  // that no direction register drives more than about 25 loads.
+
   // byte substitution, registered inside the S-boxes
-  logic [127:0] substituted_q;
+  logic [127:0] forward_q;
+  logic [127:0] inverse_q;
+  logic [15:0]  encrypt_q;
 
   for (genvar i = 0; i < 16; i++) begin : g_sbox
     fpe_aes_sbox u_sbox (
-      .clk      (clk),
-      .rst_n    (rst_n),
-      .encrypt  (encrypt),
-      .data_in  (state_in[8*i +: 8]),
-      .data_out (substituted_q[8*i +: 8])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .encrypt     (encrypt[i]),
+      .data_in     (state_in[8*i +: 8]),
+      .forward_out (forward_q[8*i +: 8]),
+      .inverse_out (inverse_q[8*i +: 8])
     );
   end
 
-  logic encrypt_q;
-  logic last_q;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      encrypt_q <= 1'b0;
-      last_q <= 1'b0;
+      encrypt_q <= '0;
     end else begin
       encrypt_q <= encrypt;
-      last_q <= last;
     end
   end
 
-  // row shift, byte 4c+r sits at bits 127-8(4c+r)
+  // row shift
+  // byte 4c+r sits at bits 127-8(4c+r)
+  logic [127:0] forward_shifted;
+  logic [127:0] inverse_shifted;
   logic [127:0] shifted;
 
   for (genvar c = 0; c < 4; c++) begin : g_column
@@ -81,30 +85,33 @@ module fpe_aes_round (
       localparam int TARGET = 4 * c + r;
       localparam int FORWARD = 4 * ((c + r) % 4) + r;
       localparam int BACKWARD = 4 * ((c + 4 - r) % 4) + r;
-      assign shifted[127-8*TARGET -: 8] = encrypt_q ? substituted_q[127-8*FORWARD -: 8] : substituted_q[127-8*BACKWARD -: 8];
+      assign forward_shifted[127-8*TARGET -: 8] = forward_q[127-8*FORWARD -: 8];
+      assign inverse_shifted[127-8*TARGET -: 8] = inverse_q[127-8*BACKWARD -: 8];
+      assign shifted[127-8*TARGET -: 8] = encrypt_q[15-TARGET] ? forward_shifted[127-8*TARGET -: 8] : inverse_shifted[127-8*TARGET -: 8];
     end
   end
 
-  // key addition and column mixing
-  logic [127:0] keyed;
+  // last round
+  // The whitening is the round key XOR the tweak, added one stage earlier,
+  // so the exit path skips the column mixing and its selects.
+  assign final_out = shifted ^ whitening;
+
+  // column mixing
+  // Decryption adds the round key ahead of the premix. The premix is linear,
+  // so it is applied to the state and to the key apart, and synthesis can
+  // merge the state's part with the basis change of the inverse S-box.
+  logic [127:0] premixed;
   logic [127:0] mix_input;
   logic [127:0] mixed;
 
-  assign keyed = shifted ^ round_key;
-
   for (genvar c = 0; c < 4; c++) begin : g_mix
-    assign mix_input[127-32*c -: 32] = encrypt_q ? shifted[127-32*c -: 32] : inverse_premix(keyed[127-32*c -: 32]);
+    assign premixed[127-32*c -: 32] = inverse_premix(inverse_shifted[127-32*c -: 32]) ^ inverse_premix(round_key[127-32*c -: 32]);
     assign mixed[127-32*c -: 32] = mix_column(mix_input[127-32*c -: 32]);
   end
 
-  always_comb begin
-    if (last_q) begin
-      state_out = keyed ^ tweak;
-    end else if (encrypt_q) begin
-      state_out = mixed ^ round_key;
-    end else begin
-      state_out = mixed;
-    end
+  for (genvar b = 0; b < 16; b++) begin : g_byte
+    assign mix_input[127-8*b -: 8] = encrypt_q[15-b] ? forward_shifted[127-8*b -: 8] : premixed[127-8*b -: 8];
+    assign state_out[127-8*b -: 8] = encrypt_q[15-b] ? mixed[127-8*b -: 8] ^ round_key[127-8*b -: 8] : mixed[127-8*b -: 8];
   end
 
 endmodule

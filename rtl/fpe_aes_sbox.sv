@@ -3,13 +3,17 @@ module fpe_aes_sbox (
   input  logic       rst_n,
   input  logic       encrypt,
   input  logic [7:0] data_in,
-  output logic [7:0] data_out
+  output logic [7:0] forward_out,
+  output logic [7:0] inverse_out
 );
 
   // The byte is inverted in GF((2^4)^2), built on y^4 + y + 1 and x^2 + x + 10.
   // The affine maps of both directions are merged into the basis changes.
-  // The register sits before the basis change on the way out, which moves
-  // about a third of the S-box into the shorter second half of the round.
+  // The register sits after the determinant inverse and holds the high half,
+  // the sum of both halves and that inverse (12 bits). The two products and
+  // the basis change on the way out fall into the second half of the round.
+  // Both directions leave the S-box, so that the round merges the direction
+  // select with its row shift.
 
   function automatic logic [3:0] gf16_mul(input logic [3:0] a, input logic [3:0] b);
     logic [6:0] product;
@@ -100,27 +104,28 @@ module fpe_aes_sbox (
     endcase
   end
 
-  logic [7:0] inverse;
-  logic [7:0] field_out;
-  logic       encrypt_q;
-
-  assign inverse[7:4] = gf16_mul(high, determinant_inverse);
-  assign inverse[3:0] = gf16_mul(high ^ low, determinant_inverse);
+  logic [3:0] high_q;
+  logic [3:0] sum_q;
+  logic [3:0] determinant_inverse_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      field_out <= '0;
-      encrypt_q <= 1'b0;
+      high_q <= '0;
+      sum_q <= '0;
+      determinant_inverse_q <= '0;
     end else begin
-      field_out <= inverse;
-      encrypt_q <= encrypt;
+      high_q <= high;
+      sum_q <= high ^ low;
+      determinant_inverse_q <= determinant_inverse;
     end
   end
 
-  // basis change on the way out
-  logic [7:0] forward_out;
-  logic [7:0] inverse_out;
+  logic [7:0] field_out;
 
+  assign field_out[7:4] = gf16_mul(high_q, determinant_inverse_q);
+  assign field_out[3:0] = gf16_mul(sum_q, determinant_inverse_q);
+
+  // basis change on the way out
   assign forward_out[0] = ~(field_out[0] ^ field_out[4] ^ field_out[5] ^ field_out[7]);
   assign forward_out[1] = ~(field_out[0] ^ field_out[2]);
   assign forward_out[2] = field_out[0] ^ field_out[1] ^ field_out[3];
@@ -138,7 +143,5 @@ module fpe_aes_sbox (
   assign inverse_out[5] = field_out[1] ^ field_out[5] ^ field_out[7];
   assign inverse_out[6] = field_out[1] ^ field_out[2] ^ field_out[4] ^ field_out[6];
   assign inverse_out[7] = field_out[1] ^ field_out[5];
-
-  assign data_out = encrypt_q ? forward_out : inverse_out;
 
 endmodule

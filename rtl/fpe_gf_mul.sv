@@ -10,6 +10,8 @@ module fpe_gf_mul (
 
   // Byte 0 of a tweak is the low byte of the polynomial, so the bytes are
   // reversed around a shifter that multiplies by alpha^1, 2, 4, 8 and 16.
+  // A step multiplies by alpha alone, on its own short path beside the
+  // shifter, so that the load select is the last gate before the register.
 
   function automatic logic [127:0] reverse_bytes(input logic [127:0] value);
     logic [127:0] result;
@@ -19,17 +21,15 @@ module fpe_gf_mul (
     return result;
   endfunction
 
-  logic [127:0] operand;
-  logic [4:0]   amount;
-  logic [127:0] product;
+  // overflow times x^7 + x^2 + x + 1 folds back into the low bits
+  function automatic logic [127:0] times_alpha(input logic [127:0] value);
+    return {value[126:0], 1'b0} ^ (value[127] ? 128'h87 : 128'h0);
+  endfunction
+
   logic [127:0] tweak_q;
-
-  assign operand = load ? base : tweak_q;
-  assign amount = load ? exponent : 5'd1;
-
   logic [127:0] level_value [6];
 
-  assign level_value[0] = reverse_bytes(operand);
+  assign level_value[0] = reverse_bytes(base);
 
   for (genvar level = 0; level < 5; level++) begin : g_level
     localparam int SHIFT = 1 << level;
@@ -37,20 +37,25 @@ module fpe_gf_mul (
     logic [SHIFT+6:0]   feedback;
     logic [SHIFT-1:0]   overflow;
 
-    // overflow times x^7 + x^2 + x + 1 folds back into the low bits
     assign overflow = level_value[level][127 -: SHIFT];
     assign feedback = ({7'd0, overflow} << 7) ^ ({7'd0, overflow} << 2) ^ ({7'd0, overflow} << 1) ^ {7'd0, overflow};
     assign shifted = {level_value[level][127-SHIFT:0], {SHIFT{1'b0}}} ^ {{(121-SHIFT){1'b0}}, feedback};
-    assign level_value[level+1] = amount[level] ? shifted : level_value[level];
+    assign level_value[level+1] = exponent[level] ? shifted : level_value[level];
   end
 
-  assign product = reverse_bytes(level_value[5]);
+  logic [127:0] loaded;
+  logic [127:0] stepped;
+
+  assign loaded = reverse_bytes(level_value[5]);
+  assign stepped = reverse_bytes(times_alpha(reverse_bytes(tweak_q)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tweak_q <= '0;
-    end else if (load || step) begin
-      tweak_q <= product;
+    end else if (load) begin
+      tweak_q <= loaded;
+    end else if (step) begin
+      tweak_q <= stepped;
     end
   end
 

@@ -1,7 +1,7 @@
 module fpe_key_step (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         encrypt,
+  input  logic [2:0]   encrypt,
   input  logic [3:0]   round,
   input  logic [255:0] key_in,
   output logic [127:0] round_key,
@@ -14,29 +14,29 @@ module fpe_key_step (
   // directions the round key is then the low half and the S-box word the
   // last one, so neither needs a direction select.
 
-  logic [31:0] rotated_word;
+  // The word is rotated after substitution, which gives the same result
+  // and keeps the rotation select out of the longer first stage.
   logic [31:0] substituted_q;
-
-  assign rotated_word = round[0] ? {key_in[23:0], key_in[31:24]} : key_in[31:0];
 
   for (genvar i = 0; i < 4; i++) begin : g_sbox
     fpe_aes_sbox u_sbox (
-      .clk      (clk),
-      .rst_n    (rst_n),
-      .encrypt  (1'b1),
-      .data_in  (rotated_word[8*i +: 8]),
-      .data_out (substituted_q[8*i +: 8])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .encrypt     (1'b1),
+      .data_in     (key_in[8*i +: 8]),
+      .forward_out (substituted_q[8*i +: 8]),
+      .inverse_out ()
     );
   end
 
   logic [255:0] key_q;
-  logic         encrypt_q;
+  logic [2:0]   encrypt_q;
   logic [3:0]   round_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       key_q <= '0;
-      encrypt_q <= 1'b0;
+      encrypt_q <= '0;
       round_q <= '0;
     end else begin
       key_q <= key_in;
@@ -48,6 +48,7 @@ module fpe_key_step (
   // round constant 2^((r-1)/2) for odd r
   logic [2:0]  constant_index;
   logic [7:0]  round_constant;
+  logic [31:0] rotated_word;
   logic [31:0] temp;
 
   assign constant_index = round_q[3:1];
@@ -64,7 +65,8 @@ module fpe_key_step (
     endcase
   end
 
-  assign temp = substituted_q ^ (round_q[0] ? {round_constant, 24'h000000} : 32'h00000000);
+  assign rotated_word = round_q[0] ? {substituted_q[23:0], substituted_q[31:24]} : substituted_q;
+  assign temp = rotated_word ^ (round_q[0] ? {round_constant, 24'h000000} : 32'h00000000);
 
   logic [31:0] s0;
   logic [31:0] s1;
@@ -77,7 +79,8 @@ module fpe_key_step (
 
   assign {s0, s1, s2, s3, s4, s5, s6, s7} = key_q;
 
-  // the forward chain folds every earlier new word in, the backward one does not
+  // The forward chain folds every earlier new word in, the backward one does
+  // not. Each chain word has its own copy of the direction.
   logic [31:0] chain0;
   logic [31:0] chain1;
   logic [31:0] chain2;
@@ -86,9 +89,9 @@ module fpe_key_step (
   logic [31:0] new2;
   logic [31:0] new3;
 
-  assign chain0 = encrypt_q ? temp : 32'd0;
-  assign chain1 = encrypt_q ? s0 ^ temp : 32'd0;
-  assign chain2 = encrypt_q ? s1 ^ s0 ^ temp : 32'd0;
+  assign chain0 = encrypt_q[0] ? temp : 32'd0;
+  assign chain1 = encrypt_q[1] ? s0 ^ temp : 32'd0;
+  assign chain2 = encrypt_q[2] ? s1 ^ s0 ^ temp : 32'd0;
 
   assign new0 = s0 ^ temp;
   assign new1 = s1 ^ s0 ^ chain0;

@@ -40,6 +40,13 @@ module fpe_xts #(
   localparam int POINTER_WIDTH = width_for(OUTPUT_DEPTH);
   localparam int COUNT_WIDTH = width_for(OUTPUT_DEPTH + 1);
 
+  // Every operation carries one copy of its direction for each byte lane of
+  // the round, one for each chained key word and one for control. Synthesis
+  // would merge equal registers, but each copy closes its own loop.
+  localparam int DIRECTIONS = 20;
+  localparam int KEY_DIRECTION = 16;
+  localparam int CONTROL_DIRECTION = 19;
+
   localparam logic [1:0] BASE_EMPTY = 2'd0;
   localparam logic [1:0] BASE_PENDING = 2'd1;
   localparam logic [1:0] BASE_READY = 2'd2;
@@ -49,7 +56,7 @@ module fpe_xts #(
   logic         op_data        [ROUND_UNITS];
   logic         op_slot        [ROUND_UNITS];
   logic         op_last        [ROUND_UNITS];
-  logic         op_encrypt     [ROUND_UNITS];
+  logic [DIRECTIONS-1:0] op_encrypt [ROUND_UNITS];
   logic [3:0]   op_round       [ROUND_UNITS];
   logic [127:0] op_state       [ROUND_UNITS];
   logic [255:0] op_key         [ROUND_UNITS];
@@ -60,39 +67,51 @@ module fpe_xts #(
   logic         mid_data       [ROUND_UNITS];
   logic         mid_slot       [ROUND_UNITS];
   logic         mid_last       [ROUND_UNITS];
-  logic         mid_encrypt    [ROUND_UNITS];
+  logic [DIRECTIONS-1:0] mid_encrypt [ROUND_UNITS];
   logic         mid_final      [ROUND_UNITS];
   logic [3:0]   mid_round      [ROUND_UNITS];
   logic [127:0] mid_tweak      [ROUND_UNITS];
 
   logic         final_round    [ROUND_UNITS];
   logic [127:0] round_key      [ROUND_UNITS];
+  logic [127:0] whitening      [ROUND_UNITS];
   logic [127:0] round_out      [ROUND_UNITS];
+  logic [127:0] final_out      [ROUND_UNITS];
   logic [255:0] key_out        [ROUND_UNITS];
   logic [3:0]   next_round     [ROUND_UNITS];
 
   for (genvar unit = 0; unit < ROUND_UNITS; unit++) begin : g_unit
     if (unit == LAST_UNIT) begin : g_final
-      assign final_round[unit] = op_encrypt[unit] ? (op_round[unit] == 4'd14) : (op_round[unit] == 4'd0);
+      assign final_round[unit] = op_encrypt[unit][CONTROL_DIRECTION] ? (op_round[unit] == 4'd14) : (op_round[unit] == 4'd0);
+
+      // round key and tweak of the last round
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          whitening[unit] <= '0;
+        end else begin
+          whitening[unit] <= op_key[unit][127:0] ^ op_tweak[unit];
+        end
+      end
     end else begin : g_inner
       assign final_round[unit] = 1'b0;
+      assign whitening[unit] = '0;
     end
 
     fpe_aes_round u_round (
       .clk       (clk),
       .rst_n     (rst_n),
-      .encrypt   (op_encrypt[unit]),
-      .last      (final_round[unit]),
+      .encrypt   (op_encrypt[unit][15:0]),
       .state_in  (op_state[unit]),
       .round_key (round_key[unit]),
-      .tweak     (mid_tweak[unit]),
-      .state_out (round_out[unit])
+      .whitening (whitening[unit]),
+      .state_out (round_out[unit]),
+      .final_out (final_out[unit])
     );
 
     fpe_key_step u_key_step (
       .clk       (clk),
       .rst_n     (rst_n),
-      .encrypt   (op_encrypt[unit]),
+      .encrypt   (op_encrypt[unit][KEY_DIRECTION +: 3]),
       .round     (op_round[unit]),
       .key_in    (op_key[unit]),
       .round_key (round_key[unit]),
@@ -105,7 +124,7 @@ module fpe_xts #(
         mid_data[unit] <= 1'b0;
         mid_slot[unit] <= 1'b0;
         mid_last[unit] <= 1'b0;
-        mid_encrypt[unit] <= 1'b0;
+        mid_encrypt[unit] <= '0;
         mid_final[unit] <= 1'b0;
         mid_round[unit] <= '0;
         mid_tweak[unit] <= '0;
@@ -121,7 +140,7 @@ module fpe_xts #(
       end
     end
 
-    assign next_round[unit] = mid_encrypt[unit] ? mid_round[unit] + 4'd1 : mid_round[unit] - 4'd1;
+    assign next_round[unit] = mid_encrypt[unit][CONTROL_DIRECTION] ? mid_round[unit] + 4'd1 : mid_round[unit] - 4'd1;
 
     if (unit > 0) begin : g_follow
       always_ff @(posedge clk) begin
@@ -130,7 +149,7 @@ module fpe_xts #(
           op_data[unit] <= 1'b0;
           op_slot[unit] <= 1'b0;
           op_last[unit] <= 1'b0;
-          op_encrypt[unit] <= 1'b0;
+          op_encrypt[unit] <= '0;
           op_round[unit] <= '0;
           op_state[unit] <= '0;
           op_key[unit] <= '0;
@@ -161,12 +180,13 @@ module fpe_xts #(
   assign exit_data = mid_data[LAST_UNIT];
   assign exit_slot = mid_slot[LAST_UNIT];
   assign exit_last = mid_last[LAST_UNIT];
-  assign exit_value = round_out[LAST_UNIT];
+  assign exit_value = final_out[LAST_UNIT];
 
   // frame descriptors, two slots used in order
   logic         desc_valid      [2];
   logic         desc_encrypt    [2];
   logic [63:0]  desc_unit       [2];
+  logic         desc_carry      [2];
   logic [4:0]   desc_block      [2];
   logic [255:0] desc_data_key   [2];
   logic [255:0] desc_tweak_key  [2];
@@ -194,14 +214,14 @@ module fpe_xts #(
   assign slot_free = !(mid_valid[ROUND_UNITS-1] && !mid_final[ROUND_UNITS-1]);
 
   // Tweak encryptions go first. The tweak of the running frame's next data
-  // unit is started only from block 24 on, so short frames rarely encrypt a
-  // tweak that they never use.
+  // unit is started from block 24 on, so short frames rarely encrypt a tweak
+  // that they never use, and at once when the frame is waiting without one.
   logic head_wants_tweak;
   logic other_wants_tweak;
   logic issue_tweak;
   logic issue_slot;
 
-  assign head_wants_tweak = desc_valid[head] && base_state[head] == BASE_EMPTY && (!active || block_index[4:3] == 2'b11);
+  assign head_wants_tweak = desc_valid[head] && base_state[head] == BASE_EMPTY && (!active || !tweak_valid || block_index[4:3] == 2'b11);
   assign other_wants_tweak = desc_valid[other] && base_state[other] == BASE_EMPTY;
   assign issue_tweak = slot_free && (head_wants_tweak || other_wants_tweak);
   assign issue_slot = head_wants_tweak ? head : other;
@@ -280,11 +300,14 @@ module fpe_xts #(
     assign reload_here = reload && head == slot;
     assign arrive_here = exit_valid && !exit_data && exit_slot == slot;
 
+    // The unit number steps in two halves, with the carry between them kept
+    // in a flag, because a 64-bit increment is too long for one placed cycle.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         desc_valid[slot] <= 1'b0;
         desc_encrypt[slot] <= 1'b0;
         desc_unit[slot] <= '0;
+        desc_carry[slot] <= 1'b0;
         desc_block[slot] <= '0;
         desc_data_key[slot] <= '0;
         desc_tweak_key[slot] <= '0;
@@ -292,13 +315,16 @@ module fpe_xts #(
         desc_valid[slot] <= 1'b1;
         desc_encrypt[slot] <= frame_encrypt;
         desc_unit[slot] <= frame_unit;
+        desc_carry[slot] <= &frame_unit[31:0];
         desc_block[slot] <= frame_block;
         desc_data_key[slot] <= frame_data_key;
         desc_tweak_key[slot] <= frame_tweak_key;
       end else if (free_here) begin
         desc_valid[slot] <= 1'b0;
       end else if (reload_here) begin
-        desc_unit[slot] <= desc_unit[slot] + 64'd1;
+        desc_unit[slot][31:0] <= desc_unit[slot][31:0] + 32'd1;
+        desc_unit[slot][63:32] <= desc_unit[slot][63:32] + 32'(desc_carry[slot]);
+        desc_carry[slot] <= desc_unit[slot][31:0] == 32'hffff_fffe;
       end
     end
 
@@ -360,7 +386,7 @@ module fpe_xts #(
       op_data[0] <= 1'b0;
       op_slot[0] <= 1'b0;
       op_last[0] <= 1'b0;
-      op_encrypt[0] <= 1'b0;
+      op_encrypt[0] <= '0;
       op_round[0] <= '0;
       op_state[0] <= '0;
       op_key[0] <= '0;
@@ -370,7 +396,7 @@ module fpe_xts #(
       op_data[0] <= 1'b0;
       op_slot[0] <= issue_slot;
       op_last[0] <= 1'b0;
-      op_encrypt[0] <= 1'b1;
+      op_encrypt[0] <= '1;
       op_round[0] <= 4'd1;
       op_state[0] <= unit_bytes ^ tweak_key[255:128];
       op_key[0] <= tweak_key;
@@ -380,7 +406,7 @@ module fpe_xts #(
       op_data[0] <= 1'b1;
       op_slot[0] <= 1'b0;
       op_last[0] <= in_last;
-      op_encrypt[0] <= data_encrypt;
+      op_encrypt[0] <= {DIRECTIONS{data_encrypt}};
       op_round[0] <= data_encrypt ? 4'd1 : 4'd13;
       op_state[0] <= in_data ^ tweak ^ data_first_key;
       op_key[0] <= data_encrypt ? data_key : {data_key[127:0], data_key[255:128]};
