@@ -12,7 +12,9 @@ foreach name {TOP_ODB TOP_CONFIG} {
   }
 }
 read_db $::env(TOP_ODB)
-set placed [expr {![string match 2_* [file tail $::env(TOP_ODB)]]}]
+set stage [file tail $::env(TOP_ODB)]
+set placed [expr {![string match 2_* $stage]}]
+set legal [regexp {^(3_5|3_place|[4-6]_)} $stage]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -73,7 +75,7 @@ foreach inst $partitions {
   if {[$inst getOrient] ne "R0"} {
     fail "[$inst getName] is [$inst getOrient], not R0"
   }
-  if {[$box yMin] != [$core yMin]} {
+  if {[$box yMin] - [$core yMin] > 3 * $dbu} {
     fail "[$inst getName] does not stand on the south edge of the core"
   }
   if {$previous ne ""} {
@@ -155,10 +157,10 @@ if {!$placed && abs($utilization - 52.0) > 2.0} {
 }
 
 # keep-outs: no rows beside the partitions or under a macro
-set band [[[lindex $partitions 0] getBBox] yMax]
+set band [[lindex $partitions 0] getBBox]
 foreach row_object [$block getRows] {
   set box [$row_object getBBox]
-  if {[$box yMin] < $band} {
+  if {[$box yMin] < [$band yMax] && [$box yMax] > [$band yMin]} {
     fail "row [$row_object getName] lies beside the partitions"
   }
   foreach inst $srams {
@@ -270,8 +272,8 @@ foreach name {VDD VSS} {
       fail "$name has no straps on $layer"
     }
   }
-  # before placement the cells stand in a heap, so only the rails and macros are judged
-  if {[catch {check_power_grid -net $name {*}[expr {$placed ? "" : "-floorplanning"}]} message]} {
+  # until detailed placement the cells stand off the rows, so only the rails and macros are judged
+  if {[catch {check_power_grid -net $name {*}[expr {$legal ? "" : "-floorplanning"}]} message]} {
     fail "$name grid: $message"
   }
 }

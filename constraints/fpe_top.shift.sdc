@@ -1,0 +1,95 @@
+source /opt/signoff/sdc.tcl
+
+# core clock, shifting at 100 MHz
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# mac clocks, shifting at 100 MHz
+foreach port {0 1 2 3} {
+  create_clock -name mac_clk$port -period 10000 [get_ports mac_clk$port]
+}
+set_clock_uncertainty -setup 140 [get_clocks mac_clk*]
+set_clock_uncertainty -hold 10 [get_clocks mac_clk*]
+
+# ring clock
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks ring_clk]
+
+# scan shift mode
+# every chain shifts and every clock gate and reset synchronizer is bypassed
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the SRAM views are typical only, so they get twice the margin
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
+
+# drivers and loads
+# a MAC or ring neighbour register drives each input and loads each output across about 50 um of wire
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# mac interfaces
+foreach port {0 1 2 3} {
+  set mac_outside [at_mean_arrival mac_clk$port]
+  set mac_inputs [get_ports -filter "direction == input" "mac${port}_rx_* mac${port}_tx_*"]
+  set mac_outputs [get_ports -filter "direction == output" "mac${port}_rx_* mac${port}_tx_*"]
+  set_input_delay {*}$mac_outside -max 1900 $mac_inputs
+  set_input_delay {*}$mac_outside -min 0 $mac_inputs
+  set_output_delay {*}$mac_outside -max 1900 $mac_outputs
+  set_output_delay {*}$mac_outside -min 0 $mac_outputs
+}
+
+# ring interface
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 5000 [get_ports ring_in_*]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring_outside -max 5000 [get_ports ring_out_*]
+set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
+
+# scan interface
+# chain 5i+4 of each partition and chain 24 run on their own clocks, every other chain on core_clk
+set core_chains {}
+foreach bit {0 1 2 3 5 6 7 8 10 11 12 13 15 16 17 18 20 21 22 23} {
+  lappend core_chains "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+set_input_delay -clock core_clk -max 2000 [get_ports -filter "direction == input" $core_chains]
+set_input_delay -clock core_clk -min 0 [get_ports -filter "direction == input" $core_chains]
+set_output_delay -clock core_clk -max 2000 [get_ports -filter "direction == output" $core_chains]
+set_output_delay -clock core_clk -min 0 [get_ports -filter "direction == output" $core_chains]
+foreach port {0 1 2 3} {
+  set bit [expr {5 * $port + 4}]
+  set_input_delay -clock mac_clk$port -max 2000 [get_ports "scan_in\[$bit\]"]
+  set_input_delay -clock mac_clk$port -min 0 [get_ports "scan_in\[$bit\]"]
+  set_output_delay -clock mac_clk$port -max 2000 [get_ports "scan_out\[$bit\]"]
+  set_output_delay -clock mac_clk$port -min 0 [get_ports "scan_out\[$bit\]"]
+}
+set_input_delay -clock ring_clk -max 2000 [get_ports {scan_in[24]}]
+set_input_delay -clock ring_clk -min 0 [get_ports {scan_in[24]}]
+set_output_delay -clock ring_clk -max 2000 [get_ports {scan_out[24]}]
+set_output_delay -clock ring_clk -min 0 [get_ports {scan_out[24]}]
+
+# resets
+# with test_mode high the reset pins drive every register directly, and they are held steady while the chains shift,
+# so they are bounded to one shift period and have no hold check
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# each partition synchronizes its own resets inside, so the paths to its reset pins get the same bound
+set_max_delay 10000 -ignore_clock_latency -to [get_pins {u_port*/core_rst_n u_port*/mac_rst_n}]
+set_false_path -hold -to [get_pins {u_port*/core_rst_n u_port*/mac_rst_n}]
+
+# ring bridge
+# the clocks shift at one rate but come from different pins, so a path between ring_clk and core_clk
+# is bounded to one shift period and has no hold check, as in function mode
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -1,0 +1,77 @@
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = fpe_top
+export DESIGN_NICKNAME = fpe_top
+
+# sources
+# The partition's RTL stays in the list. Its Liberty view makes it a black box here.
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(PROJECT_DIR)/design.json))
+export SDC_FILE = $(PROJECT_DIR)/constraints/fpe_top.func.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# partition and SRAM views
+# The partition's abstract is written from its own flow, one corner a session.
+export PORT_VIEWS ?= $(PROJECT_DIR)/build/fpe_top/views
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(PORT_VIEWS)/fpe_port.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PORT_VIEWS)/fpe_port_slow.lib
+
+# libraries and corners
+# LVT comes first because it gives the flops, clock gates and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PORT_VIEWS)/fpe_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PORT_VIEWS)/fpe_port_fast.lib
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/scripts/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# floorplan
+# The die is sized from the partition's abstract, the SRAMs and the top's cells after the scan swap.
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/fpe_top/floorplan.tcl
+export PARTITION_CHANNEL = 8.0
+export BUFFER_STRIP = 2.16
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/fpe_top/partition_placement.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/fpe_top/pin_placement.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/fpe_top/macro_placement.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(PROJECT_DIR)/flow/fpe_top/pdn.tcl
+
+# scan
+# The partitions bring chains 0 to 19. The top's own flops form chains 20 to 24.
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAINS = core_clk {20 21 22 23} ring_clk {24}
+export SCAN_NOT_LAST = *stage1*
+
+# placement
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/fpe_top/gate_placement.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/fpe_top/place_stitch.tcl
+export HOLD_SLACK_MARGIN = 0.015
+export SETUP_SLACK_MARGIN = 0.0
+
+# clock tree
+# Timing is repaired in the post hook, once the SRAM clocks hang on the register tree and the SDC's port
+# budgets have found their reference registers.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/fpe_top/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/fpe_top/post_cts.tcl
+
+# routing
+# M8 and M9 carry only the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,96 @@
+# top fpe_top
+TOP_CONFIG := $(CURDIR)/flow/fpe_top/config.mk
+TOP_WORK := $(CURDIR)/build/fpe_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/fpe_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/fpe_top/base
+TOP_STAMPS := $(TOP_WORK)/stamps
+TOP_VIEWS := $(TOP_WORK)/views
+TOP_EARLY ?= $(TOP_WORK)/early
+TOP_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=4 \
+  'DONT_USE_CELLS=$(PORT_DONT_USE)' PORT_VIEWS=$(TOP_VIEWS)
+
+# stage inputs by content
+TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+TOP_SYNTH_INPUTS := design.json $(TOP_RTL) constraints/fpe_top.func.sdc \
+  flow/fpe_top/config.mk flow/scripts/synth.tcl
+TOP_FLOORPLAN_INPUTS := flow/scripts/scan_swap.tcl flow/fpe_top/floorplan.tcl \
+  flow/fpe_top/partition_placement.tcl flow/fpe_top/pin_placement.tcl \
+  flow/fpe_top/macro_placement.tcl flow/fpe_top/pdn.tcl
+TOP_PLACE_INPUTS := flow/fpe_top/gate_placement.tcl flow/fpe_top/place_stitch.tcl flow/scripts/scan_stitch.tcl
+TOP_VIEWS_HASH := $(call content_hash,$(PORT_PLACE_HASH) views,/dev/null)
+TOP_SYNTH_HASH := $(call content_hash,$(TOP_VIEWS_HASH) $(FLOW_HOME) $(PORT_DONT_USE),$(TOP_SYNTH_INPUTS))
+TOP_FLOORPLAN_HASH := $(call content_hash,$(TOP_SYNTH_HASH),$(TOP_FLOORPLAN_INPUTS))
+TOP_PLACE_HASH := $(call content_hash,$(TOP_FLOORPLAN_HASH),$(TOP_PLACE_INPUTS))
+
+.PHONY: top-views top-synth top-floorplan top-place top-report top-early check-floorplan-top clean-top ci
+top-views: $(TOP_STAMPS)/views-$(TOP_VIEWS_HASH)
+top-synth: $(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH)
+top-floorplan: $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH)
+top-place: $(TOP_STAMPS)/place-$(TOP_PLACE_HASH)
+
+# partition views from its placed database, with a clock tree built in a copy
+# The abstract of a database without a tree gives the core_clk pin the delay of one net to every
+# register (about 1 ns), which the top then reads as clock insertion. Timing repair after the tree is
+# left to the partition's own run. Each corner's Liberty is written in a session of its own, since with
+# several corners loaded every view would get the slow clock-to-output and hide hold misses.
+TOP_PORT_WORK := $(TOP_WORK)/port
+TOP_PORT_RESULTS := $(TOP_PORT_WORK)/results/asap7/fpe_port/base
+TOP_PORT_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PORT_CONFIG) WORK_HOME=$(TOP_PORT_WORK) NUM_CORES=4 \
+  'DONT_USE_CELLS=$(PORT_DONT_USE)'
+$(TOP_STAMPS)/views-$(TOP_VIEWS_HASH): | $(PORT_STAMPS)/place-$(PORT_PLACE_HASH)
+	rm -rf $(TOP_STAMPS) $(TOP_PORT_WORK)
+	mkdir -p $(TOP_VIEWS) $(TOP_STAMPS) $(TOP_PORT_RESULTS)
+	cp $(PORT_RESULTS)/3_place.odb $(PORT_RESULTS)/3_place.sdc $(TOP_PORT_RESULTS)/
+	$(TOP_PORT_ORFS) POST_CTS_TCL= do-cts
+	for corner in slow typical fast; do \
+	  $(TOP_PORT_ORFS) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=$$corner \
+	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)' || exit 1; \
+	  cp $(TOP_PORT_RESULTS)/fpe_port_$$corner.lib $(TOP_VIEWS)/ || exit 1; \
+	done
+	cp $(TOP_PORT_RESULTS)/fpe_port.lef $(TOP_VIEWS)/
+	touch $@
+
+$(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH): | $(TOP_STAMPS)/views-$(TOP_VIEWS_HASH)
+	rm -f $(TOP_STAMPS)/synth-* $(TOP_STAMPS)/floorplan-* $(TOP_STAMPS)/place-*
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH): | $(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH)
+	rm -f $(TOP_STAMPS)/floorplan-* $(TOP_STAMPS)/place-*
+	$(TOP_ORFS) do-floorplan
+	touch $@
+
+# through global placement
+$(TOP_STAMPS)/place-$(TOP_PLACE_HASH): | $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH)
+	rm -f $(TOP_STAMPS)/place-*
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# figures of the placed top
+top-report: top-place
+	TOP_ODB=$(TOP_RESULTS)/3_3_place_gp.odb TOP_SDC=$(CURDIR)/constraints/fpe_top.func.sdc \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fpe_top/report_place.tcl \
+	  | tee $(TOP_REPORTS)/place_figures.txt
+
+# constraints of the synthesized netlist, before any layout
+top-early: top-synth
+	signoff run signoff/fpe_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_EARLY)
+
+# floorplan, keep-outs, pins, supplies and layers of the top
+check-floorplan-top: top-floorplan
+	TOP_ODB=$(TOP_RESULTS)/$(if $(wildcard $(TOP_STAMPS)/place-$(TOP_PLACE_HASH)),3_3_place_gp,2_floorplan).odb \
+	  TOP_CONFIG=$(TOP_CONFIG) openroad -no_splash -exit -threads 4 tests/check_floorplan_top.tcl
+
+clean-top:
+	rm -rf $(TOP_WORK)
+
+# every landing
+# The partition's own checks run beside the top's views and synthesis.
+ci:
+	signoff run signoff/fpe_top.toml --only lock,design,bench --out build/ci/bench
+	$(MAKE) port-place
+	$(MAKE) -j3 check-floorplan port-early check-floorplan-top top-early \
+	  PORT_EARLY=build/ci/port-early TOP_EARLY=build/ci/top-early
+	@echo "ci: 6 passed, 0 failed"
