@@ -650,7 +650,9 @@ boundary.
    * - ``core_clk``, ``core_rst_n``
      - in
      - 1, 1
-     - gated core clock; core reset, synchronized at the top
+     - gated core clock; core reset from the top's synchronizer, which
+       the partition combines with ``mac_rst_n`` and synchronizes again on
+       each of its clocks
    * - ``req_valid``
      - out
      - 1
