@@ -44,6 +44,21 @@ proc source_net { net } {
   return $net
 }
 
+# a clock gate's test enable is the OR of scan_en and test_mode
+proc opened_in_test { gate scan_enable test_mode } {
+  set net [source_net [[$gate findITerm SE] getNet]]
+  if { $net == "NULL" || [$net getFirstOutput] == "NULL" } {
+    return 0
+  }
+  set inst [[$net getFirstOutput] getInst]
+  if { ![regexp {^OR2} [[$inst getMaster] getName]] } {
+    return 0
+  }
+  set inputs [lsort [list [[source_net [[$inst findITerm A] getNet]] getId] \
+    [[source_net [[$inst findITerm B] getNet]] getId]]]
+  return [expr {$inputs eq [lsort [list [$scan_enable getId] [$test_mode getId]]]}]
+}
+
 proc reaches { net root } {
   set found [source_net $net]
   return [expr {$found != "NULL" && [$found getId] == [$root getId]}]
@@ -243,6 +258,7 @@ check layers [expr {[lsort [dict keys $supply_layers]] eq {M5 M6}}] "supply pins
 
 # scan flops, enables and gates
 set scan_enable [[$block findBTerm scan_en] getNet]
+set test_mode [[$block findBTerm test_mode] getNet]
 set plain {}
 set loose {}
 set scan_flops {}
@@ -253,17 +269,20 @@ foreach inst [$block getInsts] {
   } elseif { [regexp {^DFF} $master] && ![string match "u_*_rst.*" [$inst getName]] } {
     lappend plain [$inst getName]
   }
-  if { [regexp {^(SDFH|ICG)} $master] } {
+  if { [regexp {^SDFH} $master] } {
     set enable [[$inst findITerm SE] getNet]
     if { $enable == "NULL" || ![reaches $enable $scan_enable] } {
       lappend loose [$inst getName]
     }
   }
+  if { [regexp {^ICG} $master] && ![opened_in_test $inst $scan_enable $test_mode] } {
+    lappend loose [$inst getName]
+  }
 }
 check scan-flops [expr {[llength $plain] == 0}] \
   "[llength $scan_flops] scan flops, [llength $plain] other flops outside the reset synchronizers [lrange $plain 0 4]"
 check scan-enable [expr {[llength $loose] == 0}] \
-  "[llength $loose] scan flops or clock gates without scan_en on SE [lrange $loose 0 4]"
+  "[llength $loose] scan flops without scan_en or clock gates without scan_en or test_mode on SE [lrange $loose 0 4]"
 
 # chains
 set followers {}

@@ -37,6 +37,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
 export CLOCK_GATE_MIN_FLOPS = 8
 
+# test_mode or scan_en opens every clock gate that synthesis adds
+export TEST_MODE_PORT = test_mode
+export CLOCK_GATE_TEST_OR = OR2x2_ASAP7_75t_L
+
 # floorplan
 # The die is sized from the partition's abstract, the SRAMs and the top's cells after the scan swap.
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/fpe_top/floorplan.tcl

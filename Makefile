@@ -1,0 +1,79 @@
+FLOW_HOME ?= /opt/orfs/flow
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+export TMPDIR := /tmp
+
+.PHONY: all
+all: port-place
+
+# partition fpe_port
+PORT_CONFIG := $(CURDIR)/flow/fpe_port/config.mk
+PORT_WORK := $(CURDIR)/build/fpe_port
+PORT_RESULTS := $(PORT_WORK)/results/asap7/fpe_port/base
+PORT_REPORTS := $(PORT_WORK)/reports/asap7/fpe_port/base
+PORT_STAMPS := $(PORT_WORK)/stamps
+PORT_EARLY ?= $(PORT_WORK)/early
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command
+# line. DFFHQx4 has no scan twin.
+PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+PORT_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PORT_CONFIG) WORK_HOME=$(PORT_WORK) NUM_CORES=4 \
+  'DONT_USE_CELLS=$(PORT_DONT_USE)'
+
+# stage inputs by content
+# Each stamp is named after the hash of its stage's inputs and of the stage
+# before, so a stage runs again exactly when what it reads has changed.
+# Synthesis reads the settings above the floorplan section of config.mk.
+PORT_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/fpe_port.json'))['files']))")
+PORT_SYNTH_INPUTS := designs/fpe_port.json $(PORT_RTL) constraints/fpe_port.func.sdc \
+  flow/scripts/synth.tcl
+PORT_SYNTH_SETTINGS := $(shell sed -n '1,/^\# floorplan/p' flow/fpe_port/config.mk | sha256sum)
+PORT_FLOORPLAN_INPUTS := flow/fpe_port/config.mk flow/scripts/scan_swap.tcl flow/scripts/floorplan.tcl \
+  flow/scripts/port_pins.tcl flow/scripts/port_pdn.tcl
+PORT_PLACE_INPUTS := flow/scripts/scan_stitch.tcl
+content_hash = $(firstword $(shell (echo '$(1)'; cat $(2)) | sha256sum))
+PORT_SYNTH_HASH := $(call content_hash,$(FLOW_HOME) $(PORT_DONT_USE) $(PORT_SYNTH_SETTINGS),$(PORT_SYNTH_INPUTS))
+PORT_FLOORPLAN_HASH := $(call content_hash,$(PORT_SYNTH_HASH),$(PORT_FLOORPLAN_INPUTS))
+PORT_PLACE_HASH := $(call content_hash,$(PORT_FLOORPLAN_HASH),$(PORT_PLACE_INPUTS))
+
+.PHONY: port-synth port-floorplan port-place port-report port-early check-floorplan clean-port
+port-synth: $(PORT_STAMPS)/synth-$(PORT_SYNTH_HASH)
+port-floorplan: $(PORT_STAMPS)/floorplan-$(PORT_FLOORPLAN_HASH)
+port-place: $(PORT_STAMPS)/place-$(PORT_PLACE_HASH)
+
+$(PORT_STAMPS)/synth-$(PORT_SYNTH_HASH):
+	rm -f $(PORT_STAMPS)/*
+	$(PORT_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	mkdir -p $(PORT_STAMPS)
+	touch $@
+
+$(PORT_STAMPS)/floorplan-$(PORT_FLOORPLAN_HASH): | $(PORT_STAMPS)/synth-$(PORT_SYNTH_HASH)
+	rm -f $(PORT_STAMPS)/floorplan-* $(PORT_STAMPS)/place-*
+	$(PORT_ORFS) do-floorplan
+	touch $@
+
+$(PORT_STAMPS)/place-$(PORT_PLACE_HASH): | $(PORT_STAMPS)/floorplan-$(PORT_FLOORPLAN_HASH)
+	rm -f $(PORT_STAMPS)/place-*
+	$(PORT_ORFS) do-place
+	touch $@
+
+# figures of the placed partition
+port-report: port-place
+	$(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl \
+	  | tee $(PORT_REPORTS)/place_figures.txt
+
+# constraints and taps before routing
+port-early: port-place
+	signoff run signoff/fpe_port.toml --early $(PORT_RESULTS)/3_place.odb --out $(PORT_EARLY)
+
+check-floorplan: port-place
+	PORT_RESULTS=$(PORT_RESULTS) PORT_CONFIG=$(PORT_CONFIG) \
+	  openroad -no_splash -exit -threads 4 tests/check_floorplan.tcl
+
+clean-port:
+	rm -rf $(PORT_WORK)
+
+-include flow/fpe_top/top.mk
+-include model.mk
+-include checks.mk

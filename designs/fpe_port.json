@@ -1,0 +1,58 @@
+{
+  "top": "fpe_port",
+  "files": [
+    "rtl/fpe_sync.sv",
+    "rtl/fpe_reset_sync.sv",
+    "rtl/fpe_afifo.sv",
+    "rtl/fpe_mac_rx.sv",
+    "rtl/fpe_mac_tx.sv",
+    "rtl/fpe_parser.sv",
+    "rtl/fpe_rx_gearbox.sv",
+    "rtl/fpe_tx_gearbox.sv",
+    "rtl/fpe_aes_sbox.sv",
+    "rtl/fpe_aes_round.sv",
+    "rtl/fpe_key_step.sv",
+    "rtl/fpe_gf_mul.sv",
+    "rtl/fpe_xts.sv",
+    "rtl/fpe_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "mac_clk", "period_ns": 4.705, "target_ns": 4.705}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "mac_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "fpe_tb",
+    "files": [
+      "sim/ICGx2_ASAP7_75t_L.sv",
+      "sim/fakeram7_256x256.sv",
+      "sim/fakeram7_64x256.sv",
+      "rtl/fpe_clock_gate.sv",
+      "rtl/fpe_ram_256x256.sv",
+      "rtl/fpe_ram_64x256.sv",
+      "rtl/fpe_ctx_pipe.sv",
+      "rtl/fpe_key_store.sv",
+      "rtl/fpe_counters.sv",
+      "rtl/fpe_gate_ctrl.sv",
+      "rtl/fpe_ring_bridge.sv",
+      "rtl/fpe_ring_node.sv",
+      "rtl/fpe_top.sv",
+      "tb/fpe_tb_pkg.sv",
+      "tb/fpe_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_port0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/fpe_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/fpe_port/config.mk", "sdc": ["constraints/fpe_port.func.sdc"]},
+  "goal": {"figure": "bench_port_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["IEEE 1619", "FIPS 197", "INCITS FC-FS"]}
+}

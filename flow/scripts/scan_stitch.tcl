@@ -1,0 +1,132 @@
+set block [ord::get_db_block]
+
+# clock port behind a clock pin, through clock gates and buffers
+proc clock_root { iterm } {
+  set net [$iterm getNet]
+  while { $net != "NULL" } {
+    set bterms [$net getBTerms]
+    if { [llength $bterms] } {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if { $input == "NULL" } {
+      set input [$inst findITerm A]
+    }
+    if { $input == "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# buffer that the flow put between a port and its net
+proc port_buffer { net direction } {
+  if { $net == "NULL" } {
+    return "NULL"
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] != 1 } {
+    return "NULL"
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+    return "NULL"
+  }
+  set pin [expr {$direction == "input" ? "A" : "Y"}]
+  if { [[[lindex $iterms 0] getMTerm] getName] != $pin } {
+    return "NULL"
+  }
+  return $inst
+}
+
+# scan flops by clock
+set flops {}
+foreach inst [$block getInsts] {
+  if { [regexp {^SDFH} [[$inst getMaster] getName]] } {
+    dict lappend flops [clock_root [$inst findITerm CLK]] $inst
+  }
+}
+foreach clock [dict keys $flops] {
+  if { ![dict exists $::env(SCAN_CHAINS) $clock] } {
+    error "scan stitch: [llength [dict get $flops $clock]] scan flops on '$clock', which has no chain"
+  }
+}
+
+# chains by location
+# Each clock's flops are cut into vertical strips of equal count, one chain
+# a strip. A chain runs south along the strip's west half and back north
+# along its east half, so it starts and ends near its pins on the north edge.
+dict for {clock chains} $::env(SCAN_CHAINS) {
+  set members {}
+  foreach inst [dict get $flops $clock] {
+    lassign [$inst getLocation] x y
+    lappend members [list $x $y $inst]
+  }
+  set members [lsort -integer -index 0 $members]
+  set count [llength $members]
+  set strips [llength $chains]
+  for { set strip 0 } { $strip < $strips } { incr strip } {
+    set first [expr {$strip * $count / $strips}]
+    set last [expr {($strip + 1) * $count / $strips - 1}]
+    set strip_members [lrange $members $first $last]
+    set half [expr {[llength $strip_members] / 2}]
+    set order [concat \
+      [lsort -integer -decreasing -index 1 [lrange $strip_members 0 [expr {$half - 1}]]] \
+      [lsort -integer -index 1 [lrange $strip_members $half end]]]
+    set order [lmap member $order { lindex $member 2 }]
+
+    # a synchronizer's first stage never drives the scan output
+    if { [string match $::env(SCAN_NOT_LAST) [[lindex $order end] getName]] } {
+      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    }
+    if { [string match $::env(SCAN_NOT_LAST) [[lindex $order end] getName]] } {
+      error "scan stitch: chain $chain would end on [[lindex $order end] getName]"
+    }
+
+    set chain [lindex $chains $strip]
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if { $scan_in == "NULL" || $scan_out == "NULL" } {
+      error "scan stitch: no ports for chain $chain"
+    }
+    set source [$scan_in getNet]
+    if { $source == "NULL" } {
+      set source [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_in connect $source
+    }
+    set port_buffer [port_buffer $source input]
+    if { $port_buffer != "NULL" } {
+      set source [[$port_buffer findITerm Y] getNet]
+    }
+    foreach inst $order {
+      set scan_input [$inst findITerm SI]
+      $scan_input connect $source
+      set source [[$inst findITerm QN] getNet]
+      if { $source == "NULL" } {
+        set source [odb::dbNet_create $block "[$inst getName]_scan"]
+        [$inst findITerm QN] connect $source
+      }
+    }
+
+    # the scan output, or its port buffer, leaves its tie cell for the last flop
+    set target $scan_out
+    set port_buffer [port_buffer [$scan_out getNet] output]
+    if { $port_buffer != "NULL" } {
+      set target [$port_buffer findITerm A]
+    }
+    set tie [$target getNet]
+    $target disconnect
+    $target connect $source
+    if { $tie != "NULL" && [llength [$tie getITerms]] == 1 && [llength [$tie getBTerms]] == 0 } {
+      odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
+      odb::dbNet_destroy $tie
+    }
+    puts "scan stitch: chain $chain on $clock, [llength $order] flops"
+  }
+}

@@ -1,0 +1,76 @@
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# generic synthesis, flat
+synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}$::env(SYNTH_ARGS)
+synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
+chformal -remove
+opt -purge
+
+# synchronous resets into the enable
+# The clock gate pass takes only flops without a synchronous reset, and
+# every flop here has one. Folding the reset into D and into the enable
+# keeps the reset working through a closed gate.
+set map_file $::env(OBJECTS_DIR)/reset_into_enable.v
+set map [open $map_file w]
+foreach clock {P N} {
+  foreach reset {P N} {
+    foreach value {0 1} {
+      foreach enable {P N} {
+        set type ${clock}${reset}${value}${enable}
+        set active [expr {$reset eq "P" ? "R" : "~R"}]
+        set enabled [expr {$enable eq "P" ? "E" : "~E"}]
+        puts $map "(* techmap_celltype = \"\$_SDFFE_${type}_\" *)"
+        puts $map "module reset_over_enable_$type (input C, input R, input E, input D, output Q);"
+        puts $map "  \$_DFFE_${clock}P_ _TECHMAP_REPLACE_ (.C(C), .D(($active) ? 1'b$value : D), .E(($enabled) | ($active)), .Q(Q));"
+        puts $map "endmodule"
+        puts $map "(* techmap_celltype = \"\$_SDFFCE_${type}_\" *)"
+        puts $map "module enable_over_reset_$type (input C, input R, input E, input D, output Q);"
+        puts $map "  \$_DFFE_${clock}P_ _TECHMAP_REPLACE_ (.C(C), .D(($active) ? 1'b$value : D), .E($enabled), .Q(Q));"
+        puts $map "endmodule"
+      }
+    }
+  }
+}
+close $map
+techmap -map $map_file t:\$_SDFFE_* t:\$_SDFFCE_*
+techmap
+opt -nodffe -nosdff
+
+# clock gates
+# The test enable stays low here and is joined to the scan enable by the
+# scan swap, so this netlist stays equal to the RTL.
+clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
+  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+techmap
+opt -purge
+
+# register names for the proofs
+splitnets
+yosys rename -wire t:*DFF*
+
+# flops and latches
+if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
+  techmap -map $::env(LATCH_MAP_FILE)
+}
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+
+# logic
+log_cmd abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# reports
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc
