@@ -47,7 +47,7 @@
     "top": "fpe_tb",
     "files": ["tb/fpe_tb_pkg.sv", "tb/fpe_tb.sv"],
     "inc": [],
-    "seconds": 11,
+    "seconds": 13,
     "plusargs": [
       "+test=workload",
       "+test=vectors",
@@ -56,7 +56,8 @@
       "+test=ring",
       "+test=ctx_order",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=memories"
     ]
   },
   "spec": "doc/interface.rst",

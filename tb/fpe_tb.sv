@@ -1067,6 +1067,66 @@ module fpe_tb;
       fail($sformatf("%s did not come back whole", what));
   endtask
 
+  // one frame for each counter of a port
+  task automatic offer_every_event(int port);
+    fpe_exchange encrypting;
+    fpe_exchange decrypting;
+    fpe_frame frame;
+    encrypting = exchanges[port][0];
+    decrypting = exchanges[port][1];
+    offer(next_frame(port, encrypting, 64));
+    offer(next_frame(port, decrypting, 48));
+
+    frame = exchange_frame(port, encrypting, 32'h0000_0200, 32);
+    frame.bytes[0] = 8'h06;
+    frame.seal();
+    offer(frame);
+
+    frame = exchange_frame(port, decrypting, 32'h0000_4000, 64);
+    frame.bytes[30] = frame.bytes[30] ^ 8'h10;
+    offer(frame);
+
+    frame = exchange_frame(port, encrypting, 32'h0000_6000, 32);
+    frame.eof = 3'd3;
+    offer(frame);
+
+    offer(exchange_frame(port, encrypting, 32'h0100_0000, 32));
+    offer(exchange_frame(port, decrypting, 32'h0000_0000, 20));
+    offer(exchange_frame(port, encrypting, 32'h0000_8000, 16));
+  endtask
+
+  // the entry changes its tag between the lookup and the update of a frame
+  task automatic race_update_miss(int port);
+    fpe_exchange exchange;
+    fpe_frame frame;
+    context_t original;
+    context_t written;
+    exchange = exchanges[port][0];
+    original = model.contexts[port][exchange.index];
+    frame = exchange_frame(port, exchange, {8'h00, original.expected_offset}, 2112);
+    offer(frame);
+    while (!(lanes[port].current == frame && lanes[port].position > 20))
+      #5;
+    written = original;
+    written.tag = original.tag ^ 32'h0000_0100;
+    write_context(port, exchange.index, written);
+    wait_drained(10000.0);
+    model.counters[port][CNT_UPDATE_MISS] = model.counters[port][CNT_UPDATE_MISS] + 1;
+    check_context(port, exchange.index);
+    write_context(port, exchange.index, original);
+  endtask
+
+  // a clear reaches exactly the ports of its mask
+  task automatic clear_counters(logic [3:0] mask);
+    reg_write(REG_CLEAR, {28'h0, mask});
+    for (int p = 0; p < ports; p++)
+      if (mask[p])
+        for (int n = 0; n < counter_count; n++)
+          model.counters[p][n] = 0;
+    for (int p = 0; p < ports; p++)
+      check_counters(p, 0, counter_count - 1);
+  endtask
+
   task automatic test_ring();
     logic [31:0] value;
     packet_t request;
@@ -1175,16 +1235,21 @@ module fpe_tb;
     set_enables(4'h1);
     wait_drained(10000.0);
 
-    // counters of every port, then a clear of ports 1 and 2
+    // every counter of every port above zero, then clears of ports 1 and 2, and of ports 0 and 3
+    set_enables(4'hF);
+    for (int p = 0; p < ports; p++)
+      offer_every_event(p);
+    wait_drained(20000.0);
+    for (int p = 0; p < ports; p++)
+      race_update_miss(p);
+    for (int p = 0; p < ports; p++)
+      for (int n = 0; n < counter_count; n++)
+        if (model.counters[p][n] == 0)
+          fail($sformatf("port %0d counter %0d still zero before the clear", p, n));
     for (int p = 0; p < ports; p++)
       check_counters(p, 0, counter_count - 1);
-    reg_write(REG_CLEAR, 32'h6);
-    for (int n = 0; n < counter_count; n++) begin
-      model.counters[1][n] = 0;
-      model.counters[2][n] = 0;
-    end
-    for (int p = 0; p < ports; p++)
-      check_counters(p, CNT_FRAMES, CNT_DECRYPTED);
+    clear_counters(4'h6);
+    clear_counters(4'h9);
     for (int p = 0; p < ports; p++)
       foreach (exchanges[p][k])
         check_context(p, exchanges[p][k].index);
@@ -1523,6 +1588,86 @@ module fpe_tb;
     check_context(0, cleared_staging.index);
   endtask
 
+  // memory address lines, the context clear after core reset, and keys kept through it
+  function automatic void one_bit_apart(int width, ref int values[$]);
+    int all_ones;
+    all_ones = (1 << width) - 1;
+    values.delete();
+    values.push_back(0);
+    values.push_back(all_ones);
+    for (int b = 0; b < width; b++) begin
+      values.push_back(1 << b);
+      values.push_back(all_ones ^ (1 << b));
+    end
+  endfunction
+
+  task automatic test_memories();
+    fpe_random source;
+    int indices[$];
+    int slots[$];
+    context_t entry;
+    key_t data_keys[$];
+    key_t tweak_keys[$];
+    fpe_exchange exchange;
+    fpe_exchange users[$];
+    source = new(seed * 6007 + 5);
+    start_block();
+
+    // a distinct key in slots one address bit apart
+    one_bit_apart(6, slots);
+    foreach (slots[k]) begin
+      data_keys.push_back({source.next(), source.next(), source.next(), source.next()});
+      tweak_keys.push_back({source.next(), source.next(), source.next(), source.next()});
+      install_key(slots[k], data_keys[k], tweak_keys[k]);
+    end
+
+    // distinct entries one index bit apart on every port
+    one_bit_apart(8, indices);
+    for (int p = 0; p < ports; p++)
+      foreach (indices[k]) begin
+        entry = {source.next(), source.next(), source.next(), source.next()};
+        write_context(p, indices[k], entry);
+      end
+    for (int p = 0; p < ports; p++)
+      foreach (indices[k])
+        check_context(p, indices[k]);
+
+    // core reset alone at its minimum length clears every entry
+    core_rst_n = 0;
+    for (int p = 0; p < ports; p++)
+      lanes[p].cuts++;
+    #50;
+    core_rst_n = 1;
+    for (int p = 0; p < ports; p++) begin
+      lanes[p].epoch++;
+      lanes[p].reset_release = $realtime;
+      port_enabled[p] = 0;
+    end
+    model.clear_core();
+    allow_busy = 1;
+    wait_cleared();
+    allow_busy = 0;
+    for (int p = 0; p < ports; p++)
+      foreach (indices[k])
+        check_context(p, indices[k]);
+
+    // each slot used to encrypt on one port and to decrypt on the next
+    foreach (slots[k]) begin
+      exchange = new(8'h40 + k, {8'h3c, 24'h00a000 + 24'(k)}, 1, slots[k], 64'h2000 + 64'(k), 24'hFFFFFF);
+      users.push_back(exchange);
+      write_context(k % 4, exchange.index, exchange.entry());
+      exchange = new(8'hC0 + k, {8'hc3, 24'h00b000 + 24'(k)}, 0, slots[k], 64'h3000 + 64'(k), 24'hFFFFFF);
+      users.push_back(exchange);
+      write_context((k + 1) % 4, exchange.index, exchange.entry());
+    end
+    set_enables(4'hF);
+    foreach (users[k])
+      offer(next_frame((k / 2 + k % 2) % 4, users[k], 48));
+    wait_drained(20000.0);
+    for (int p = 0; p < ports; p++)
+      check_counters(p, 0, counter_count - 1);
+  endtask
+
   // IEEE Std 1619-2007, Annex B, vector 10: ciphertext of bytes 0 to 255 twice, data unit ff
   localparam logic [4095:0] VECTOR10_CIPHER = {
     256'h1c3b3a102f770386e4836c99e370cf9bea00803f5e482357a4ae12d414a3e63b,
@@ -1699,6 +1844,15 @@ module fpe_tb;
     if (test_name == "resets") begin
       run_known = 1;
       test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (options_ready);
+    if (test_name == "memories") begin
+      run_known = 1;
+      test_memories();
       finish_run();
     end
   end
