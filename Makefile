@@ -26,14 +26,15 @@ PORT_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # before, so a stage runs again exactly when what it reads has changed.
 # Synthesis reads the settings above the floorplan section of config.mk.
 PORT_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/fpe_port.json'))['files']))")
-PORT_SYNTH_INPUTS := designs/fpe_port.json $(PORT_RTL) constraints/fpe_port.func.sdc \
-  flow/scripts/synth.tcl
+PORT_SYNTH_INPUTS := $(PORT_RTL) constraints/fpe_port.func.sdc flow/scripts/synth.tcl
 PORT_SYNTH_SETTINGS := $(shell sed -n '1,/^\# floorplan/p' flow/fpe_port/config.mk | sha256sum)
 PORT_FLOORPLAN_INPUTS := flow/fpe_port/config.mk flow/scripts/scan_swap.tcl flow/scripts/floorplan.tcl \
   flow/scripts/port_pins.tcl flow/scripts/port_pdn.tcl
 PORT_PLACE_INPUTS := flow/scripts/scan_stitch.tcl
 content_hash = $(firstword $(shell (echo '$(1)'; cat $(2)) | sha256sum))
-PORT_SYNTH_HASH := $(call content_hash,$(FLOW_HOME) $(PORT_DONT_USE) $(PORT_SYNTH_SETTINGS),$(PORT_SYNTH_INPUTS))
+# The design file's bench entries do not reach synthesis, so only its list
+# of sources, in order, counts.
+PORT_SYNTH_HASH := $(call content_hash,$(FLOW_HOME) $(PORT_DONT_USE) $(PORT_SYNTH_SETTINGS) $(PORT_RTL),$(PORT_SYNTH_INPUTS))
 PORT_FLOORPLAN_HASH := $(call content_hash,$(PORT_SYNTH_HASH),$(PORT_FLOORPLAN_INPUTS))
 PORT_PLACE_HASH := $(call content_hash,$(PORT_FLOORPLAN_HASH),$(PORT_PLACE_INPUTS))
 

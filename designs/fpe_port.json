@@ -18,12 +18,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "mac_clk", "period_ns": 4.705, "target_ns": 4.705}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "mac_clk",
+      "period_ns": 4.705,
+      "target_ns": 4.705
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "mac_rst_n", "active": "low", "sync": false}
+    {
+      "port": "mac_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fpe_tb",
@@ -46,13 +62,39 @@
     ],
     "inc": [],
     "instance": "dut.u_port0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=vectors",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +mac=slow",
+      "+test=ring",
+      "+test=ctx_order",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=memories"
+    ],
+    "seconds": 13
   },
   "spec": "doc/interface.rst",
   "model": "model/fpe_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/fpe_port/config.mk", "sdc": ["constraints/fpe_port.func.sdc"]},
-  "goal": {"figure": "bench_port_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["IEEE 1619", "FIPS 197", "INCITS FC-FS"]}
+  "flow": {
+    "config": "flow/fpe_port/config.mk",
+    "sdc": [
+      "constraints/fpe_port.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_port_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "IEEE 1619",
+      "FIPS 197",
+      "INCITS FC-FS"
+    ]
+  }
 }

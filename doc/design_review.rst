@@ -96,8 +96,12 @@ S1 to S5 from a second reading of the plan.
      - MAC and ring delays counted from the mean register arrival hide an
        input hold miss of about 260 ps behind a 300 ps clock tree.
      - high
-     - Open; see the pending list.
-     - sign-off timing, hold at the fast corner
+     - The partition's MAC ports count their delays from the clock at the
+       pin, so hold repair sees the tree and delays the inputs. At the top
+       no register runs on a MAC clock. The top's ring ports still count
+       from the mean register arrival and stay open.
+     - sign-off timing of the partition, hold at the fast corner (not run
+       yet); open item ``review_S2_ring``
    * - S3
      - The ring has no back-pressure, so a request that meets a node in
        reset or busy is lost silently.

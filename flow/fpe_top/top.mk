@@ -12,14 +12,14 @@ TOP_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 # stage inputs by content
 TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
-TOP_SYNTH_INPUTS := design.json $(TOP_RTL) constraints/fpe_top.func.sdc \
+TOP_SYNTH_INPUTS := $(TOP_RTL) constraints/fpe_top.func.sdc \
   flow/fpe_top/config.mk flow/scripts/synth.tcl
 TOP_FLOORPLAN_INPUTS := flow/scripts/scan_swap.tcl flow/fpe_top/floorplan.tcl \
   flow/fpe_top/partition_placement.tcl flow/fpe_top/pin_placement.tcl \
   flow/fpe_top/macro_placement.tcl flow/fpe_top/pdn.tcl
 TOP_PLACE_INPUTS := flow/fpe_top/gate_placement.tcl flow/fpe_top/place_stitch.tcl flow/scripts/scan_stitch.tcl
 TOP_VIEWS_HASH := $(call content_hash,$(PORT_PLACE_HASH) views,/dev/null)
-TOP_SYNTH_HASH := $(call content_hash,$(TOP_VIEWS_HASH) $(FLOW_HOME) $(PORT_DONT_USE),$(TOP_SYNTH_INPUTS))
+TOP_SYNTH_HASH := $(call content_hash,$(TOP_VIEWS_HASH) $(FLOW_HOME) $(PORT_DONT_USE) $(TOP_RTL),$(TOP_SYNTH_INPUTS))
 TOP_FLOORPLAN_HASH := $(call content_hash,$(TOP_SYNTH_HASH),$(TOP_FLOORPLAN_INPUTS))
 TOP_PLACE_HASH := $(call content_hash,$(TOP_FLOORPLAN_HASH),$(TOP_PLACE_INPUTS))
 
@@ -89,8 +89,12 @@ clean-top:
 # every landing
 # The partition's own checks run beside the top's views and synthesis.
 ci:
-	signoff run signoff/fpe_top.toml --only lock,design,bench --out build/ci/bench
-	$(MAKE) port-place
-	$(MAKE) -j3 check-floorplan port-early check-floorplan-top top-early \
+	$(MAKE) -j2 ci-signoff port-place
+	$(MAKE) -j4 check-floorplan port-early check-floorplan-top top-early four-state \
 	  PORT_EARLY=build/ci/port-early TOP_EARLY=build/ci/top-early
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
+
+# the bench, then its mutants, beside the partition's flow
+.PHONY: ci-signoff
+ci-signoff:
+	signoff run signoff/fpe_top.toml --only lock,design,bench,mutants --out build/ci/bench
