@@ -1,0 +1,87 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty,
+hold at the fast corner, both before timing repair unless the stage says
+otherwise. Area is standard-cell area without fill, taps or macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - core_clk WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P1
+     - fpe_port
+     - global placement
+     - -207.4
+     - -89,132.7
+     - -8.2
+     - not run
+     - not run
+     - 8,500.0
+     - `port_place_1`_
+   * - P2
+     - fpe_port
+     - detailed placement
+     - +14.0
+     - 0
+     - -8.8
+     - not run
+     - not run
+     - 7,973.2
+     - `port_place_2`_
+   * - C1
+     - fpe_port
+     - clock tree, stopped in hold repair
+     - not read
+     - not read
+     - -296 before repair
+     - not run
+     - not run
+     - not written
+     - `port_cts_1`_
+   * - T1
+     - fpe_top
+     - global placement
+     - -119.3
+     - -267.2
+     - not read
+     - not run
+     - not run
+     - 5,909
+     - `top_place_1`_
+   * - T2
+     - fpe_top
+     - global placement, partition of aspect 2.4
+     - -11.7
+     - -13.3
+     - not read
+     - not run
+     - not run
+     - not read
+     - `top_place_1`_
+   * - B1
+     - fpe_top
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `bench_1`_
+
+.. _port_place_1: port_place_1.rst
+.. _port_place_2: port_place_2.rst
+.. _port_cts_1: port_cts_1.rst
+.. _top_place_1: top_place_1.rst
+.. _bench_1: bench_1.rst
