@@ -17,7 +17,7 @@ PORT_EARLY ?= $(PORT_WORK)/early
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command
 # line. DFFHQx4 has no scan twin.
 PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-PORT_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+PORT_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PORT_CONFIG) WORK_HOME=$(PORT_WORK) NUM_CORES=4 \
   'DONT_USE_CELLS=$(PORT_DONT_USE)'
 
@@ -57,6 +57,27 @@ $(PORT_STAMPS)/floorplan-$(PORT_FLOORPLAN_HASH): | $(PORT_STAMPS)/synth-$(PORT_S
 $(PORT_STAMPS)/place-$(PORT_PLACE_HASH): | $(PORT_STAMPS)/floorplan-$(PORT_FLOORPLAN_HASH)
 	rm -f $(PORT_STAMPS)/place-*
 	$(PORT_ORFS) do-place
+	touch $@
+
+# clock tree, repair and routing
+# The route stage reads no file of its own beyond config.mk, which the
+# floorplan stamp already covers.
+PORT_CTS_INPUTS := flow/scripts/port_cts.tcl flow/scripts/post_cts.tcl
+PORT_CTS_HASH := $(call content_hash,$(PORT_PLACE_HASH),$(PORT_CTS_INPUTS))
+PORT_ROUTE_HASH := $(call content_hash,$(PORT_CTS_HASH),/dev/null)
+
+.PHONY: port-cts port-route
+port-cts: $(PORT_STAMPS)/cts-$(PORT_CTS_HASH)
+port-route: $(PORT_STAMPS)/route-$(PORT_ROUTE_HASH)
+
+$(PORT_STAMPS)/cts-$(PORT_CTS_HASH): | $(PORT_STAMPS)/place-$(PORT_PLACE_HASH)
+	rm -f $(PORT_STAMPS)/cts-* $(PORT_STAMPS)/route-*
+	$(PORT_ORFS) do-cts
+	touch $@
+
+$(PORT_STAMPS)/route-$(PORT_ROUTE_HASH): | $(PORT_STAMPS)/cts-$(PORT_CTS_HASH)
+	rm -f $(PORT_STAMPS)/route-*
+	$(PORT_ORFS) do-route
 	touch $@
 
 # figures of the placed partition
