@@ -22,6 +22,23 @@ proc um { value } {
 
 
 # net before any buffers and clock gates
+# A long wire to an output port gets repeaters, so the chain's last flop is
+# found by going back through buffers from the port's own net.
+proc port_source { net } {
+  for { set step 0 } { $step < 100 } { incr step } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return $net
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
+
 proc source_net { net } {
   for { set step 0 } { $step < 100 && $net != "NULL" } { incr step } {
     if { [llength [$net getBTerms]] } {
@@ -303,7 +320,7 @@ dict for {clock chains} [dict get $settings SCAN_CHAINS] {
       lappend chain_faults "chain $chain has no ports"
       continue
     }
-    set end [[source_net [$scan_out getNet]] getId]
+    set end [[port_source [$scan_out getNet]] getId]
     set net [$scan_in getNet]
     set members {}
     while { [$net getId] != $end && [llength $members] <= [llength $scan_flops] } {

@@ -65,6 +65,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
 # clock tree
+# Every synthesis clock gate is split into copies that each drive at most
+# LEAF_GATE_FLOPS registers, so that a gate is clocked one stage ahead of
+# its registers instead of ahead of a whole subtree.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/port_cts.tcl
+export LEAF_GATE_CELL = ICGx2_ASAP7_75t_L
+export LEAF_GATE_FLOPS = 24
 # Timing repair waits for the port budgets of the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl

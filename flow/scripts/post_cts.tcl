@@ -4,6 +4,16 @@
 set ::clock_tree_built 1
 read_sdc $::env(PORT_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+
+# hold repair
+# The MAC inputs count from mac_clk at the pin, so each needs about the
+# whole tree's insertion delay in data delay. The platform's delay cells
+# are allowed for this repair only, to keep the buffer count down.
+set delay_cells [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
+
 detailed_placement
 check_placement -verbose
