@@ -28,14 +28,18 @@ PORT_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 PORT_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/fpe_port.json'))['files']))")
 PORT_SYNTH_INPUTS := $(PORT_RTL) constraints/fpe_port.func.sdc flow/scripts/synth.tcl
 PORT_SYNTH_SETTINGS := $(shell sed -n '1,/^\# floorplan/p' flow/fpe_port/config.mk | sha256sum)
-PORT_FLOORPLAN_INPUTS := flow/fpe_port/config.mk flow/scripts/scan_swap.tcl flow/scripts/floorplan.tcl \
+PORT_FLOORPLAN_INPUTS := flow/scripts/scan_swap.tcl flow/scripts/floorplan.tcl \
   flow/scripts/port_pins.tcl flow/scripts/port_pdn.tcl
 PORT_PLACE_INPUTS := flow/scripts/scan_stitch.tcl
 content_hash = $(firstword $(shell (echo '$(1)'; cat $(2)) | sha256sum))
 # The design file's bench entries do not reach synthesis, so only its list
 # of sources, in order, counts.
 PORT_SYNTH_HASH := $(call content_hash,$(FLOW_HOME) $(PORT_DONT_USE) $(PORT_SYNTH_SETTINGS) $(PORT_RTL),$(PORT_SYNTH_INPUTS))
-PORT_FLOORPLAN_HASH := $(call content_hash,$(PORT_SYNTH_HASH),$(PORT_FLOORPLAN_INPUTS))
+# The floorplan, placement and routing settings reach the floorplan and the
+# placer; the clock tree settings reach only the later stages.
+PORT_FLOORPLAN_SETTINGS := $(shell sed -n '/^\# floorplan/,/^\# clock tree/p' flow/fpe_port/config.mk | sha256sum)
+PORT_CTS_SETTINGS := $(shell sed -n '/^\# clock tree/,$$p' flow/fpe_port/config.mk | sha256sum)
+PORT_FLOORPLAN_HASH := $(call content_hash,$(PORT_SYNTH_HASH) $(PORT_FLOORPLAN_SETTINGS),$(PORT_FLOORPLAN_INPUTS))
 PORT_PLACE_HASH := $(call content_hash,$(PORT_FLOORPLAN_HASH),$(PORT_PLACE_INPUTS))
 
 .PHONY: port-synth port-floorplan port-place port-report port-early check-floorplan clean-port
@@ -63,7 +67,7 @@ $(PORT_STAMPS)/place-$(PORT_PLACE_HASH): | $(PORT_STAMPS)/floorplan-$(PORT_FLOOR
 # The route stage reads no file of its own beyond config.mk, which the
 # floorplan stamp already covers.
 PORT_CTS_INPUTS := flow/scripts/port_cts.tcl flow/scripts/post_cts.tcl
-PORT_CTS_HASH := $(call content_hash,$(PORT_PLACE_HASH),$(PORT_CTS_INPUTS))
+PORT_CTS_HASH := $(call content_hash,$(PORT_PLACE_HASH) $(PORT_CTS_SETTINGS),$(PORT_CTS_INPUTS))
 PORT_ROUTE_HASH := $(call content_hash,$(PORT_CTS_HASH),/dev/null)
 
 .PHONY: port-cts port-route
