@@ -49,6 +49,16 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - not run
      - not written
      - `port_cts_1`_
+   * - G1
+     - fpe_port
+     - clock tree, repair, global route
+     - -85.7 after repair
+     - -1,256
+     - -9.3 after repair
+     - 0
+     - not run
+     - 9,870
+     - `port_route_1`_
    * - T1
      - fpe_top
      - global placement
@@ -71,17 +81,18 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - `top_place_1`_
    * - B1
      - fpe_top
-     - RTL bench
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - RTL bench, 16 of 16 items
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - `bench_1`_
 
 .. _port_place_1: port_place_1.rst
 .. _port_place_2: port_place_2.rst
 .. _port_cts_1: port_cts_1.rst
+.. _port_route_1: port_route_1.rst
 .. _top_place_1: top_place_1.rst
 .. _bench_1: bench_1.rst

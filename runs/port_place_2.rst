@@ -16,7 +16,9 @@ repair:
    cells 49157, flops 10645 (8210 behind clock gates), clock gates 83, cell area 7973.2 um2, utilization 51.0%
    SLVT 2645 of 49157 cells, 5.4%
 
-The worst path, +14.0 ps at 17 levels, runs from a determinant register of
+These figures leave out 384 S-box registers behind a clock gate whose
+enable synthesis tied high, since OpenSTA passes no clock through such a
+gate (found in run G1). The worst path, +14.0 ps at 17 levels, runs from a determinant register of
 one round unit's S-box to the next unit's S-box input. The margin is small,
 and repeated runs of nearly the same RTL moved slack by 15 to 60 ps.
 
