@@ -239,6 +239,12 @@ own latency, about 200 ps, one cycle later. The enable path therefore
 keeps about 1000 - 550 + 200 = 650 ps less setup and uncertainty, about
 550 ps, enough for a local wire. No exception is set on any gate enable.
 
+Below the regional gates, synthesis gates every group of eight or more
+registers that share an enable. Each such gate is split into copies of at
+most 24 registers, placed at the centroid of their registers, so that a
+gate is clocked one buffer stage ahead of its registers and not ahead of a
+whole subtree.
+
 The gate conditions are in *Interface of suwon-fpe*, section Port enable,
 and follow these rules. A partition's gate is open while its port is
 enabled and its context memory cleared, or while it still holds a word.
