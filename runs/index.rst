@@ -79,6 +79,26 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - not run
      - not read
      - `top_place_1`_
+   * - P3
+     - fpe_port
+     - detailed placement, aspect 2.4
+     - -41.8
+     - -41.8
+     - -9.3
+     - not run
+     - not run
+     - 7,970.8
+     - `place_3`_
+   * - T3
+     - fpe_top
+     - global placement
+     - +41.7
+     - 0
+     - not read
+     - not run
+     - not run
+     - 5,882.6
+     - `place_3`_
    * - B1
      - fpe_top
      - RTL bench, 16 of 16 items
@@ -95,4 +115,5 @@ otherwise. Area is standard-cell area without fill, taps or macros.
 .. _port_cts_1: port_cts_1.rst
 .. _port_route_1: port_route_1.rst
 .. _top_place_1: top_place_1.rst
+.. _place_3: place_3.rst
 .. _bench_1: bench_1.rst

@@ -98,3 +98,17 @@ ci:
 .PHONY: ci-signoff
 ci-signoff:
 	signoff run signoff/fpe_top.toml --only lock,design,bench,mutants --out build/ci/bench
+
+# layout picture of the placed top for the README
+# The picture is generated: the DEF of the placed database drawn with cell
+# outlines by flow/scripts/layout_picture.py.
+PYTHON_EXE ?= python3
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+.PHONY: picture-top
+picture-top: top-place
+	echo 'read_db $(TOP_RESULTS)/3_3_place_gp.odb; write_def $(TOP_REPORTS)/3_3_place_gp.def' \
+	  | openroad -no_splash -exit -threads 4
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(TOP_REPORTS)/3_3_place_gp.def runs/fpe_top_placed.png \
+	  $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(ASAP7_LEF)/fakeram7_256x256.lef $(ASAP7_LEF)/fakeram7_64x256.lef $(TOP_VIEWS)/fpe_port.lef
