@@ -90,8 +90,9 @@ S1 to S5 from a second reading of the plan.
      - After core reset every entry is written with zeros and the port
        accepts nothing until that is done and firmware enables it;
        contexts never survive a core reset.
-     - bench runs ``ring`` and ``resets`` (status and ready after reset);
-       gate-level simulation from random memory contents
+     - bench runs ``memories`` (every entry reads zero after a core reset)
+       and ``ring``; gate-level simulation from random memory contents (not
+       run yet)
    * - S2
      - MAC and ring delays counted from the mean register arrival hide an
        input hold miss of about 260 ps behind a 300 ps clock tree.
