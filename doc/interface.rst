@@ -721,6 +721,16 @@ boundary.
      - 5, 5
      - chains 0 to 3 on ``core_clk``, chain 4 on ``mac_clk``
 
+Port budgets
+~~~~~~~~~~~~
+
+Each core-side port is registered on both sides of the boundary, so the
+top-level wire between the two registers gets most of the cycle. The
+partition takes its inputs and drives its outputs within 200 ps of the mean
+core clock arrival at its registers, which leaves 800 ps for the register
+at the top and the wire. The MAC ports of the partition count their 1.9 ns
+input and output delays from the MAC clock at the partition's pin.
+
 Every lookup gets exactly two response beats, in consecutive cycles and in
 the order of the requests. A partition has at most two lookups
 outstanding, and its updates are at least four cycles apart. Updates get
