@@ -75,13 +75,23 @@ port-cts: $(PORT_STAMPS)/cts-$(PORT_CTS_HASH)
 port-route: $(PORT_STAMPS)/route-$(PORT_ROUTE_HASH)
 
 $(PORT_STAMPS)/cts-$(PORT_CTS_HASH): | $(PORT_STAMPS)/place-$(PORT_PLACE_HASH)
-	rm -f $(PORT_STAMPS)/cts-* $(PORT_STAMPS)/route-*
+	rm -f $(PORT_STAMPS)/cts-* $(PORT_STAMPS)/route-* $(PORT_STAMPS)/final-*
 	$(PORT_ORFS) do-cts
 	touch $@
 
 $(PORT_STAMPS)/route-$(PORT_ROUTE_HASH): | $(PORT_STAMPS)/cts-$(PORT_CTS_HASH)
-	rm -f $(PORT_STAMPS)/route-*
+	rm -f $(PORT_STAMPS)/route-* $(PORT_STAMPS)/final-*
 	$(PORT_ORFS) do-route
+	touch $@
+
+# fill, final report and GDS
+# The stages after routing read no file of their own beyond config.mk.
+PORT_FINAL_HASH := $(call content_hash,$(PORT_ROUTE_HASH),/dev/null)
+.PHONY: port-final
+port-final: $(PORT_STAMPS)/final-$(PORT_FINAL_HASH)
+$(PORT_STAMPS)/final-$(PORT_FINAL_HASH): | $(PORT_STAMPS)/route-$(PORT_ROUTE_HASH)
+	rm -f $(PORT_STAMPS)/final-*
+	$(PORT_ORFS) do-finish do-gds
 	touch $@
 
 # figures of the placed partition

@@ -27,6 +27,11 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
 export CLOCK_GATE_MIN_FLOPS = 8
+# The response capture registers take rsp_* straight from the pins, so
+# their enable stays in the data path (run G1: -85.7 ps on their gate).
+# After flattening, the parser's rsp_key_q goes by the partition's name
+# frame_data_key.
+export CLOCK_GATE_EXCLUDE = *rsp_*_q frame_data_key
 
 # floorplan
 # The core is sized from the cell area after the scan swap, so the

@@ -73,6 +73,12 @@ export SETUP_SLACK_MARGIN = 0.0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/fpe_top/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/fpe_top/post_cts.tcl
+# Each SRAM's clock pin gets a buffer of its own, fed from the tree so that
+# the pin is clocked about SRAM_CLOCK_LEAD ps ahead of its earliest input
+# register (design review R8).
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER_DELAY = 25
+export SRAM_CLOCK_LEAD = 50
 
 # routing
 # M8 and M9 carry only the supply mesh.

@@ -1,22 +1,16 @@
 set block [ord::get_db_block]
 
-# the net at the root of a built tree, above its buffers
-proc clock_root {net} {
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(BUF|CLKBUF|INV)} [[[$driver getInst] getMaster] getName]]} {
-      return $net
+# registers in the fan-in of an SRAM's inputs, searched breadth first
+proc input_registers {sram} {
+  set frontier {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
     }
-    set net [[[$driver getInst] findITerm A] getNet]
   }
-  return $net
-}
-
-# the nearest register of the same gated clock in the fan-in of an SRAM input, searched breadth first
-proc input_register {iterm root} {
-  set frontier [list [$iterm getNet]]
   set seen {}
-  for {set depth 0} {$depth < 30 && [llength $frontier]} {incr depth} {
+  set registers {}
+  for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
     set next {}
     foreach net $frontier {
       if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
@@ -29,9 +23,7 @@ proc input_register {iterm root} {
       }
       set inst [$driver getInst]
       if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-        if {[[clock_root [[$inst findITerm CLK] getNet]] getName] eq $root} {
-          return $inst
-        }
+        dict set registers [$inst getName] $inst
         continue
       }
       foreach input [$inst getITerms] {
@@ -42,28 +34,132 @@ proc input_register {iterm root} {
     }
     set frontier $next
   }
+  return [dict values $registers]
+}
+
+# the clock nets above a register, leaf first, each with its driver's output pin
+proc clock_path {inst} {
+  set path {}
+  set term [$inst findITerm CLK]
+  while {1} {
+    set net [$term getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return $path
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $path
+    }
+    set driver_inst [$driver getInst]
+    lappend path [list $net "[$driver_inst getName]/[[$driver getMTerm] getName]"]
+    set term [$driver_inst findITerm A]
+    if {$term eq "NULL"} {
+      set term [$driver_inst findITerm CLK]
+    }
+    if {$term eq "NULL"} {
+      return $path
+    }
+  }
+}
+
+# the first clock gate above a net, through buffers
+proc gate_above_net {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
   return ""
 }
 
-# SRAM clock pins one tree level ahead of the registers that drive them
-# Each pin joins the net that feeds the leaf buffer of a register behind its address, about 50 ps
-# early, so the SRAM's input hold is met without hold buffers on its 300 inputs. Without such a register
-# the pin goes back on its regional gate's own net.
+# SRAM clock pins about 50 ps ahead of the registers that drive them (R8)
+# The tree is built without the SRAMs. Each SRAM then gets a clock buffer of
+# its own beside its clock pin. It is fed from a net on the tree path of
+# the SRAM's earliest input register in its own region (behind the same
+# regional gate), the lowest net from which the pin is clocked at least
+# SRAM_CLOCK_LEAD ps ahead of that register. The buffer keeps the pin's wire
+# short, and the lead covers the SRAM's 50 ps input hold without hold
+# buffers on its inputs, at the cost of that lead in setup on them.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+set db [ord::get_db]
+set buffer_master [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
+set lead $::env(SRAM_CLOCK_LEAD)
+set index 0
 dict for {name original} $::sram_clocks {
   set sram [$block findInst $name]
-  set register [input_register [$sram findITerm "addr_in\[0\]"] $original]
-  set net [$block findNet $original]
-  if {$register ne ""} {
-    set leaf [[$register findITerm CLK] getNet]
-    set buffer [[$leaf getFirstOutput] getInst]
-    set net $leaf
-    if {[regexp {^(BUF|CLKBUF)} [[$buffer getMaster] getName]]} {
-      set net [[$buffer findITerm A] getNet]
+  set region [gate_above_net [$block findNet $original]]
+  if {$region eq ""} {
+    utl::error FLW 23 "no regional gate above the clock of $name"
+  }
+  set earliest ""
+  set earliest_arrival 1e9
+  set count 0
+  foreach register [input_registers $sram] {
+    set path [clock_path $register]
+    set in_region 0
+    foreach step $path {
+      if {[string match "$region/*" [lindex $step 1]]} {
+        set in_region 1
+      }
+    }
+    if {!$in_region} {
+      continue
+    }
+    incr count
+    set arrival [get_property [get_pins "[$register getName]/CLK"] arrival_max_rise]
+    if {$arrival < $earliest_arrival} {
+      set earliest $register
+      set earliest_arrival $arrival
     }
   }
+  if {$earliest eq ""} {
+    utl::error FLW 21 "no register behind $region drives the inputs of $name"
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clkbuf_$index"]
+  set net [odb::dbNet_create $block "sram_clk_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
   [$sram findITerm clk] connect $net
-  puts "post_cts: $name clocked from [$net getName]"
+  set pin_box [[$sram findITerm clk] getBBox]
+  set sram_box [$sram getBBox]
+  if {[$pin_box xMin] - [$sram_box xMin] < [$sram_box xMax] - [$pin_box xMax]} {
+    set x [expr {[$sram_box xMin] - [[$buffer getMaster] getWidth]}]
+  } else {
+    set x [$sram_box xMax]
+  }
+  $buffer setLocation $x [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+
+  # from the leaf upwards, the first net that gives the lead
+  set source ""
+  foreach step [clock_path $earliest] {
+    set candidate [lindex $step 0]
+    [$buffer findITerm A] connect $candidate
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    if {$arrival <= $earliest_arrival - $lead} {
+      set source $candidate
+      break
+    }
+    [$buffer findITerm A] disconnect
+  }
+  if {$source eq ""} {
+    utl::error FLW 22 "no clock net of $name lies $lead ps ahead of [$earliest getName]"
+  }
+  puts [format "post_cts: %s clocked from %s by %s at %.1f ps, %.1f ps ahead of %s, the earliest of %d input registers behind %s" \
+    $name [$source getName] [$buffer getName] $arrival [expr {$earliest_arrival - $arrival}] [$earliest getName] $count $region]
+  incr index
 }
+detailed_placement
 
 # port budgets from the built tree, then repair
 set ::clock_tree_built 1

@@ -1,3 +1,8 @@
+# clock wire estimate
+# The platform's clock wire resistance is 51 ohm/um, while the tree is
+# routed on M4 to M7. M5 is the middle of that range, as in the partition.
+set_wire_rc -clock -layer M5
+
 # SRAM clock pins off the tree while it is built
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the registers.
 # They are hung on the register tree after it is built.

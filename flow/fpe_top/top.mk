@@ -18,9 +18,16 @@ TOP_FLOORPLAN_INPUTS := flow/scripts/scan_swap.tcl flow/fpe_top/floorplan.tcl \
   flow/fpe_top/partition_placement.tcl flow/fpe_top/pin_placement.tcl \
   flow/fpe_top/macro_placement.tcl flow/fpe_top/pdn.tcl
 TOP_PLACE_INPUTS := flow/fpe_top/gate_placement.tcl flow/fpe_top/place_stitch.tcl flow/scripts/scan_stitch.tcl
-TOP_VIEWS_HASH := $(call content_hash,$(PORT_PLACE_HASH) views,/dev/null)
-TOP_SYNTH_HASH := $(call content_hash,$(TOP_VIEWS_HASH) $(FLOW_HOME) $(PORT_DONT_USE) $(TOP_RTL),$(TOP_SYNTH_INPUTS))
-TOP_FLOORPLAN_HASH := $(call content_hash,$(TOP_SYNTH_HASH),$(TOP_FLOORPLAN_INPUTS))
+# PORT_VIEW_STAGE final takes the views from the routed partition; cts
+# (CI) from a tree built on a copy of the placed partition, without repair.
+PORT_VIEW_STAGE ?= final
+PORT_VIEW_HASH := $(if $(filter cts,$(PORT_VIEW_STAGE)),$(PORT_PLACE_HASH),$(PORT_FINAL_HASH))
+PORT_VIEW_STAMP := $(if $(filter cts,$(PORT_VIEW_STAGE)),place-$(PORT_PLACE_HASH),final-$(PORT_FINAL_HASH))
+TOP_VIEWS_HASH := $(call content_hash,$(PORT_VIEW_HASH) $(PORT_VIEW_STAGE) views,flow/scripts/write_views.tcl)
+# Synthesis reads the partition's view only for its ports, which the RTL
+# already gives; the floorplan and every later stage read the views.
+TOP_SYNTH_HASH := $(call content_hash,$(FLOW_HOME) $(PORT_DONT_USE) $(TOP_RTL),$(TOP_SYNTH_INPUTS))
+TOP_FLOORPLAN_HASH := $(call content_hash,$(TOP_SYNTH_HASH) $(TOP_VIEWS_HASH),$(TOP_FLOORPLAN_INPUTS))
 TOP_PLACE_HASH := $(call content_hash,$(TOP_FLOORPLAN_HASH),$(TOP_PLACE_INPUTS))
 
 .PHONY: top-views top-synth top-floorplan top-place top-report top-early check-floorplan-top clean-top ci
@@ -29,43 +36,82 @@ top-synth: $(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH)
 top-floorplan: $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH)
 top-place: $(TOP_STAMPS)/place-$(TOP_PLACE_HASH)
 
-# partition views from its placed database, with a clock tree built in a copy
-# The abstract of a database without a tree gives the core_clk pin the delay of one net to every
-# register (about 1 ns), which the top then reads as clock insertion. Timing repair after the tree is
-# left to the partition's own run. Each corner's Liberty is written in a session of its own, since with
-# several corners loaded every view would get the slow clock-to-output and hide hold misses.
+# partition views from its routed database
+# Each corner's Liberty is written in a session of its own, since with
+# several corners loaded every view would get the slow clock-to-output and
+# hide hold misses, and from the SDC without set_driving_cell
+# (flow/scripts/write_views.tcl).
 TOP_PORT_WORK := $(TOP_WORK)/port
 TOP_PORT_RESULTS := $(TOP_PORT_WORK)/results/asap7/fpe_port/base
 TOP_PORT_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PORT_CONFIG) WORK_HOME=$(TOP_PORT_WORK) NUM_CORES=4 \
   'DONT_USE_CELLS=$(PORT_DONT_USE)'
-$(TOP_STAMPS)/views-$(TOP_VIEWS_HASH): | $(PORT_STAMPS)/place-$(PORT_PLACE_HASH)
-	rm -rf $(TOP_STAMPS) $(TOP_PORT_WORK)
-	mkdir -p $(TOP_VIEWS) $(TOP_STAMPS) $(TOP_PORT_RESULTS)
+$(TOP_STAMPS)/views-$(TOP_VIEWS_HASH): | $(PORT_STAMPS)/$(PORT_VIEW_STAMP)
+	rm -f $(TOP_STAMPS)/views-* $(TOP_STAMPS)/floorplan-* $(TOP_STAMPS)/place-* $(TOP_STAMPS)/cts-* \
+	  $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
+	mkdir -p $(TOP_VIEWS) $(TOP_STAMPS)
+ifeq ($(PORT_VIEW_STAGE),cts)
+	rm -rf $(TOP_PORT_WORK)
+	mkdir -p $(TOP_PORT_RESULTS)
 	cp $(PORT_RESULTS)/3_place.odb $(PORT_RESULTS)/3_place.sdc $(TOP_PORT_RESULTS)/
 	$(TOP_PORT_ORFS) POST_CTS_TCL= do-cts
 	for corner in slow typical fast; do \
-	  $(TOP_PORT_ORFS) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=$$corner \
+	  $(TOP_PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$$corner VIEW_SOURCE=4_cts \
 	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)' || exit 1; \
 	  cp $(TOP_PORT_RESULTS)/fpe_port_$$corner.lib $(TOP_VIEWS)/ || exit 1; \
 	done
 	cp $(TOP_PORT_RESULTS)/fpe_port.lef $(TOP_VIEWS)/
+else
+	for corner in slow typical fast; do \
+	  $(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$$corner \
+	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)' || exit 1; \
+	  cp $(PORT_RESULTS)/fpe_port_$$corner.lib $(TOP_VIEWS)/ || exit 1; \
+	done
+	cp $(PORT_RESULTS)/fpe_port.lef $(TOP_VIEWS)/
+endif
 	touch $@
 
-$(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH): | $(TOP_STAMPS)/views-$(TOP_VIEWS_HASH)
-	rm -f $(TOP_STAMPS)/synth-* $(TOP_STAMPS)/floorplan-* $(TOP_STAMPS)/place-*
+$(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH):
+	mkdir -p $(TOP_STAMPS)
+	rm -f $(TOP_STAMPS)/synth-* $(TOP_STAMPS)/floorplan-* $(TOP_STAMPS)/place-* $(TOP_STAMPS)/cts-* \
+	  $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
-$(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH): | $(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH)
-	rm -f $(TOP_STAMPS)/floorplan-* $(TOP_STAMPS)/place-*
+$(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH): | $(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH) $(TOP_STAMPS)/views-$(TOP_VIEWS_HASH)
+	rm -f $(TOP_STAMPS)/floorplan-* $(TOP_STAMPS)/place-* $(TOP_STAMPS)/cts-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
 	$(TOP_ORFS) do-floorplan
 	touch $@
 
 # through global placement
 $(TOP_STAMPS)/place-$(TOP_PLACE_HASH): | $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH)
-	rm -f $(TOP_STAMPS)/place-*
+	rm -f $(TOP_STAMPS)/place-* $(TOP_STAMPS)/cts-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# legalization, clock tree and its repair, routing, fill and GDS
+TOP_CTS_INPUTS := flow/fpe_top/pre_cts.tcl flow/fpe_top/post_cts.tcl
+TOP_CTS_HASH := $(call content_hash,$(TOP_PLACE_HASH),$(TOP_CTS_INPUTS))
+TOP_ROUTE_HASH := $(call content_hash,$(TOP_CTS_HASH),/dev/null)
+TOP_FINAL_HASH := $(call content_hash,$(TOP_ROUTE_HASH),/dev/null)
+.PHONY: top-cts top-route top-final
+top-cts: $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
+top-route: $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
+top-final: $(TOP_STAMPS)/final-$(TOP_FINAL_HASH)
+
+$(TOP_STAMPS)/cts-$(TOP_CTS_HASH): | $(TOP_STAMPS)/place-$(TOP_PLACE_HASH)
+	rm -f $(TOP_STAMPS)/cts-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+	touch $@
+
+$(TOP_STAMPS)/route-$(TOP_ROUTE_HASH): | $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
+	rm -f $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
+	$(TOP_ORFS) do-route
+	touch $@
+
+$(TOP_STAMPS)/final-$(TOP_FINAL_HASH): | $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
+	rm -f $(TOP_STAMPS)/final-*
+	$(TOP_ORFS) do-finish do-gds
 	touch $@
 
 # figures of the placed top
@@ -91,7 +137,7 @@ clean-top:
 ci:
 	$(MAKE) -j2 ci-signoff port-place
 	$(MAKE) -j4 check-floorplan port-early check-floorplan-top top-early four-state \
-	  PORT_EARLY=build/ci/port-early TOP_EARLY=build/ci/top-early
+	  PORT_EARLY=build/ci/port-early TOP_EARLY=build/ci/top-early PORT_VIEW_STAGE=cts
 	@echo "ci: 7 passed, 0 failed"
 
 # the bench, then its mutants, beside the partition's flow

@@ -81,6 +81,36 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
       [lsort -integer -index 1 [lrange $strip_members $half end]]]
     set order [lmap member $order { lindex $member 2 }]
 
+    # neighbours under one clock gate
+    # A scan path has no logic, so it misses hold wherever its capturing
+    # flop is clocked later than its launching one by more than a
+    # clock-to-output. Flops under one gate share their branch of the tree,
+    # so the registers of each gate are kept together, in the order of
+    # their mean place along the strip. Flops on the ungated clock keep
+    # their own place.
+    set groups {}
+    set index 0
+    foreach inst $order {
+      set net [[$inst findITerm CLK] getNet]
+      set key [expr {[llength [$net getBTerms]] ? "flop:[$inst getName]" : "net:[$net getName]"}]
+      dict lappend groups $key [list $index $inst]
+      incr index
+    }
+    set ranked {}
+    dict for {key group_members} $groups {
+      set sum 0
+      foreach member $group_members {
+        incr sum [lindex $member 0]
+      }
+      lappend ranked [list [expr {double($sum) / [llength $group_members]}] $group_members]
+    }
+    set order {}
+    foreach group [lsort -real -index 0 $ranked] {
+      foreach member [lindex $group 1] {
+        lappend order [lindex $member 1]
+      }
+    }
+
     # a synchronizer's first stage never drives the scan output
     if { [string match $::env(SCAN_NOT_LAST) [[lindex $order end] getName]] } {
       set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]

@@ -1,6 +1,36 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# clock gates with a constant enable
+# Folding the reset into the enable leaves some gates whose enable is tied
+# high (384 S-box registers of the key schedule in the partition). Such a
+# gate passes every edge, but OpenSTA propagates no clock through it, so
+# its registers would stay untimed through placement. Its loads move to its
+# clock input and the gate goes.
+set bypassed 0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
+  }
+  set enable [[$gate findITerm ENA] getNet]
+  set driver [expr {$enable == "NULL" ? "NULL" : [$enable getFirstOutput]}]
+  if { $driver == "NULL" || ![string match TIEHI* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set clock [[$gate findITerm CLK] getNet]
+  set gated [[$gate findITerm GCLK] getNet]
+  foreach term [$gated getITerms] {
+    if { [$term getInst] != $gate } {
+      $term disconnect
+      $term connect $clock
+    }
+  }
+  odb::dbInst_destroy $gate
+  odb::dbNet_destroy $gated
+  incr bypassed
+}
+puts "scan swap: $bypassed clock gates with a constant enable bypassed"
+
 set scan_enable [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
 if { $scan_enable == "NULL" } {
   error "scan enable port $::env(SCAN_ENABLE_PORT) has no net"

@@ -38,9 +38,30 @@ techmap -map $map_file t:\$_SDFFE_* t:\$_SDFFCE_*
 techmap
 opt -nodffe -nosdff
 
+# enables that folding made constant
+# Folding the reset into the enable can leave an enable that is always
+# high. Such a flop needs no gate: a gate with a constant enable passes every
+# edge, but OpenSTA then propagates no clock through it and its registers
+# stay untimed until the tree is built.
+opt_dff -nosdff
+
 # clock gates
 # The test enable stays low here and is joined to the scan enable by the
 # scan swap, so this netlist stays equal to the RTL.
+# Registers named in CLOCK_GATE_EXCLUDE keep their enable in the data path.
+# They capture straight from an input port whose budget leaves the
+# partition about 170 ps, while a gate is clocked one buffer stage before
+# its registers and its enable would lose that stage as well.
+if { [env_var_exists_and_non_empty CLOCK_GATE_EXCLUDE] } {
+  set excluded {}
+  foreach pattern $::env(CLOCK_GATE_EXCLUDE) {
+    lappend excluded w:$pattern
+  }
+  select -set excluded {*}$excluded {%ci1:+[Q]} {t:$_DFFE_*} %i
+  select -count @excluded
+  select -assert-min 1 @excluded
+  dffunmap -ce-only @excluded
+}
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
   -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 techmap

@@ -1,0 +1,177 @@
+# clock figures of one level at one corner, for tests/trunk_report.py
+# Run through the flow's 'run' target with CORNERS naming one corner, so
+# that the arrivals are that corner's alone. TRUNK_LEVEL is port or top.
+# Each figure is printed as 'TRUNK <key> <value>' in ps; the Python side
+# reads them, adds the two levels and judges the targets.
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set level $::env(TRUNK_LEVEL)
+set corner $::env(CORNERS)
+if { [llength $corner] != 1 } {
+  error "trunk report: CORNERS must name one corner, not '$corner'"
+}
+set ::clock_tree_built 1
+load_design 6_final.odb 6_final.sdc
+set spef $::env(RESULTS_DIR)/6_final.spef
+if { ![file exists $spef] } {
+  error "trunk report: $spef is missing"
+}
+read_spef $spef
+set_propagated_clock [all_clocks]
+# function mode, as sign-off times it
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+proc figure {key value} {
+  puts [format "TRUNK %s %s" $key $value]
+}
+
+# register clock pins of a clock, without clock gates, SRAMs and partitions
+proc sinks {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if { [string match ICG* $master] || [string match fakeram* $master] || $master eq "fpe_port" } {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# late and early arrival of the clock at a pin, rising edge
+proc late {pin} {
+  get_property $pin arrival_max_rise
+}
+proc early {pin} {
+  get_property $pin arrival_min_rise
+}
+
+proc spread {key pins} {
+  if { [llength $pins] == 0 } {
+    error "trunk report: no sinks for $key"
+  }
+  set lates [lmap pin $pins { late $pin }]
+  set earlies [lmap pin $pins { early $pin }]
+  set sum 0.0
+  foreach value $lates {
+    set sum [expr {$sum + $value}]
+  }
+  figure $key.count [llength $pins]
+  figure $key.early_min [format %.1f [tcl::mathfunc::min {*}$earlies]]
+  figure $key.late_min [format %.1f [tcl::mathfunc::min {*}$lates]]
+  figure $key.late_max [format %.1f [tcl::mathfunc::max {*}$lates]]
+  figure $key.late_mean [format %.1f [expr {$sum / [llength $lates]}]]
+}
+
+# the instance that drives a clock pin's net, through buffers and inverters,
+# up to the first clock gate; "" at a port
+proc gate_above {inst_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set term [$inst findITerm CLK]
+  while { 1 } {
+    set net [$term getNet]
+    if { $net eq "NULL" || [llength [$net getBTerms]] } {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      return $inst
+    }
+    set term [$inst findITerm A]
+    if { $term eq "NULL" } {
+      return ""
+    }
+  }
+}
+
+# the chain of gates above a clock pin
+proc gates_above {inst_name} {
+  set chain {}
+  set gate [gate_above $inst_name]
+  while { $gate ne "" } {
+    lappend chain [$gate getName]
+    set gate [gate_above [$gate getName]]
+  }
+  return $chain
+}
+
+# setup and hold slack at every clock gate's enable, no exception on them
+proc gate_enables {key pattern} {
+  set worst_setup 1e9
+  set worst_hold 1e9
+  set count 0
+  foreach pin [get_pins -hierarchical $pattern] {
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if { $setup eq "INF" || $hold eq "INF" } {
+      error "trunk report: [get_full_name $pin] is not timed"
+    }
+    set worst_setup [expr {min($worst_setup, $setup)}]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+    incr count
+  }
+  if { $count == 0 } {
+    error "trunk report: no gate enable matches $pattern"
+  }
+  figure $key.count $count
+  figure $key.setup_slack [format %.1f $worst_setup]
+  figure $key.hold_slack [format %.1f $worst_hold]
+}
+
+if { $level eq "port" } {
+  spread port.core [sinks core_clk]
+  spread port.mac [sinks mac_clk]
+  # every gate inside the partition is behind the partition's own gate at the top
+  gate_enables port.enable */ENA
+} elseif { $level eq "top" } {
+  foreach port {0 1 2 3} {
+    set pin [get_pins u_port$port/core_clk]
+    figure top.pin$port.late [format %.1f [late $pin]]
+    figure top.pin$port.early [format %.1f [early $pin]]
+    set mac [get_pins u_port$port/mac_clk]
+    figure top.mac$port.late [format %.1f [late $mac]]
+  }
+  set core_sinks [sinks core_clk]
+  spread top.core $core_sinks
+  spread top.ring [sinks ring_clk]
+
+  # sinks behind one of the ten regional gates
+  set regional 0
+  set ungated {}
+  foreach pin $core_sinks {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set behind 0
+    foreach gate [gates_above $name] {
+      if { [regexp {^u_cg_(port[0-3]|ctx[0-3]|keys|ring)\.} $gate] } {
+        set behind 1
+      }
+    }
+    if { $behind } {
+      incr regional
+    } else {
+      lappend ungated $name
+    }
+  }
+  figure top.core.regional $regional
+  figure top.core.ungated [llength $ungated]
+  spread top.ungated [lmap name $ungated { get_pins $name/CLK }]
+
+  # SRAM clock pins against the registers on their gate
+  foreach sram [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+    set name [get_full_name $sram]
+    regsub -all {[^A-Za-z0-9]} $name _ key
+    figure top.sram.$key.late [format %.1f [late [get_pins $name/clk]]]
+  }
+
+  gate_enables top.regional_enable u_cg_*/ENA
+  gate_enables top.enable */ENA
+} else {
+  error "trunk report: TRUNK_LEVEL must be port or top, not '$level'"
+}
+puts "TRUNK done $level $corner"
