@@ -113,3 +113,4 @@ clean-port:
 -include flow/fpe_top/top.mk
 -include model.mk
 -include checks.mk
+-include signoff.mk

@@ -41,12 +41,18 @@ set_output_delay -clock mac_clk -min 0 $mac_outputs
 
 # lookup, response, event and configuration interface
 # Both ends are registers on the balanced core_clk tree, so the budgets count
-# from the mean register arrival. 800 ps of the 1000 ps cycle are left to the
-# top's register and wire, and 170 ps to the partition's own register and
-# pin buffer after the setup uncertainty.
+# from the mean register arrival (Interface of suwon-fpe, Port budgets).
+# Requests, events and the enable cross the block: 800 ps of the 1000 ps
+# cycle are left to the top's register and wire, and 170 ps to the
+# partition's own register and pin buffer after the setup uncertainty. The
+# response is registered beside the partition, and rsp_valid enables 347
+# capture registers, so it splits the cycle at 500 ps.
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {rsp_* cfg_enable}]
+set response_inputs [get_ports {rsp_*}]
+set core_inputs [get_ports {cfg_enable}]
 set core_outputs [get_ports {req_* evt_*}]
+set_input_delay {*}$core_outside -max 500 $response_inputs
+set_input_delay {*}$core_outside -min 0 $response_inputs
 set_input_delay {*}$core_outside -max 800 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 800 $core_outputs

@@ -725,11 +725,21 @@ Port budgets
 ~~~~~~~~~~~~
 
 Each core-side port is registered on both sides of the boundary, so the
-top-level wire between the two registers gets most of the cycle. The
-partition takes its inputs and drives its outputs within 200 ps of the mean
-core clock arrival at its registers, which leaves 800 ps for the register
-at the top and the wire. The MAC ports of the partition count their 1.9 ns
-input and output delays from the MAC clock at the partition's pin.
+top-level wire between the two registers gets most of the cycle. Budgets
+count from the mean core clock arrival at the registers.
+
+- ``req_*``, ``evt_*``: the partition drives them within 200 ps, which
+  leaves 800 ps for the wire across the block to the context pipelines and
+  counters.
+- ``cfg_enable``: the partition takes it within 200 ps; the top gets 800 ps.
+- ``rsp_*``: the response is registered beside the partition (edge 6 of
+  the lookup schedule), so the top gets 500 ps and the partition 500 ps:
+  ``rsp_valid`` is the enable of 347 capture registers, which is a buffer
+  tree and a select deep (it missed 200 ps by 120 ps after the tree in the
+  run that tried it).
+
+The MAC ports of the partition count their 1.9 ns input and output delays
+from the MAC clock at the partition's pin.
 
 Every lookup gets exactly two response beats, in consecutive cycles and in
 the order of the requests. A partition has at most two lookups

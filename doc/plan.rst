@@ -297,12 +297,22 @@ configuration and scan pin is on a partition's north edge.
 The seven SRAMs stand in one row along the north edge: the context SRAMs
 of ports 0 and 1 to the west, the three key SRAMs in the middle, those of
 ports 2 and 3 to the east. Their pins lie on one side edge in M4, so they
-keep the orientations R0 or MY and face each other in pairs across shared
-channels of at least 10 um, which hold the registers next to the SRAM
-pins. The seven widths add up to 233 um, so the row cannot put every
-context SRAM exactly above its partition. Each port's request and response
-registers therefore stand in the strip above its own partition, and only
-the SRAM-side registers sit in the channels.
+keep the orientations R0 or MY and face channels of at least 10 um, which
+hold the registers next to the SRAM pins. Each context SRAM faces a channel
+of its own that lies above its own partition as far as the row allows
+(ctx0 and ctx1 in MY, ctx2 and ctx3 in R0); enc (MY) and dec (R0) share
+the key store's channel, and twk (R0) faces a narrow channel beside dec.
+The leftover width is shared out 18 : 27 : 24 : 12 : 27 : 17 among the
+channels after ctx0, ctx1, enc, dec, twk and ctx2.
+
+The partitions take every layer up to M6, so above them the top has only
+M7, which runs north-south: every east-west wire of the top runs in the
+strip between the partitions and the SRAMs or above the SRAMs. With ctx1
+and ctx2 facing the channels next to ctx0 and ctx3, their ports' request
+and response buses crossed a partition's width east-west, and global
+routing of the placed top overflowed on 19,925 edges (M6 10,168, M4 6,067,
+M2 2,610; M7 used 4%). With each context channel above its partition the
+same netlist overflowed on 127 edges after five iterations (run F1).
 
 The fakeram7 inputs need 50 ps of hold at every corner. Each SRAM clock
 pin is placed about 50 ps ahead of the registers that drive it, inside the

@@ -1,10 +1,13 @@
 include = "signoff/fpe_port.limits.toml"
 design = "designs/fpe_port.json"
 
+[vars]
+work = "build/fpe_port/results/asap7/fpe_port/base"
+
 [files]
-synth = "build/fpe_port/results/asap7/fpe_port/base/1_2_yosys.v"
-odb = "build/fpe_port/results/asap7/fpe_port/base/6_final.odb"
-gds = "build/fpe_port/results/asap7/fpe_port/base/6_final.gds"
+synth = "$work/1_2_yosys.v"
+odb = "$work/6_final.odb"
+gds = "$work/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,10 +25,15 @@ output_ns = [0.0, 1.9]
 against = "pin"
 
 # Registers at the top face these ports on the same balanced core_clk tree.
+# The response is registered beside the partition and splits the cycle at
+# 500 ps; requests cross the block and leave the top 800 ps.
 [[timing.port]]
-name = "r*_*"
-input_ns = [0.0, 0.8]
+name = "req_*"
 output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "rsp_*"
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "evt_*"
@@ -66,3 +74,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops, stitches their chains and opens the clock gates on scan_en or test_mode after synthesis"
+
+# clock-domain crossings
+# The two FIFOs, the enable and status synchronizers and the reset
+# synchronizers are the only paths between core_clk and mac_clk.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mac_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, released through fpe_reset_sync on each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "mac_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes the reset pins around the synchronizers, and they stay steady while the chains shift"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data moves only while scan_en is high, which function mode holds low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.wr_gray", "u_rx_fifo.rd_gray", "u_tx_fifo.wr_gray", "u_tx_fifo.rd_gray", "enable_core", "u_mac_rx.rx_stopped"]
+reason = "Gray pointers of both FIFOs; the port enable into mac_clk and the receive status into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.words", "u_tx_fifo.words"]
+reason = "FIFO words, read only behind the synchronized write pointer"

@@ -21,10 +21,12 @@ def read(path):
                 done = True
                 continue
             if len(parts) != 3:
-                raise SystemExit(f"trunk report: unparsed line in {path}: {line.strip()}")
+                print(f"trunk report: unparsed line in {path}: {line.strip()}")
+                sys.exit(2)
             figures[parts[1]] = float(parts[2])
     if not done:
-        raise SystemExit(f"trunk report: {path} ends before its last figure")
+        print(f"trunk report: {path} ends before its last figure")
+        sys.exit(2)
     return figures
 
 
@@ -79,7 +81,10 @@ def main(argv):
         for level, key in (("port", "port.enable"), ("top", "top.regional_enable"), ("top", "top.enable")):
             check(f"{key} setup slack ({get(level, corner, key + '.count'):.0f} gates)", corner, get(level, corner, key + ".setup_slack"), 0.0, "min")
             check(f"{key} hold slack", corner, get(level, corner, key + ".hold_slack"), 0.0, "min")
-    total = get("top", "slow", "top.core.count") + 4 * get("port", "slow", "port.core.count")
+            check(f"{key} enables not timed", corner, get(level, corner, key + ".untimed"), 0.0, "max")
+        for level, key in (("port", "port.core"), ("port", "port.mac"), ("top", "top.core"), ("top", "top.ring")):
+            check(f"{key} register clock pins the clock does not reach", corner, get(level, corner, key + ".unclocked"), 0.0, "max")
+    total = get("top", "slow", "top.core.regional") + get("top", "slow", "top.core.ungated") + 4 * get("port", "slow", "port.core.count")
     behind = get("top", "slow", "top.core.regional") + 4 * get("port", "slow", "port.core.count")
     check("share of core_clk sinks behind a regional gate (%)", "-", 100.0 * behind / total, 95.0, "min")
     print("\n".join(rows))

@@ -10,13 +10,20 @@ set corner $::env(CORNERS)
 if { [llength $corner] != 1 } {
   error "trunk report: CORNERS must name one corner, not '$corner'"
 }
+# TRUNK_STAGE 4_cts reads a database after the tree, with placement
+# parasitics, while the flow is still on its way to the final one.
+set stage [expr {[info exists ::env(TRUNK_STAGE)] ? $::env(TRUNK_STAGE) : "6_final"}]
 set ::clock_tree_built 1
-load_design 6_final.odb 6_final.sdc
-set spef $::env(RESULTS_DIR)/6_final.spef
-if { ![file exists $spef] } {
-  error "trunk report: $spef is missing"
+load_design $stage.odb $stage.sdc
+if { $stage eq "6_final" } {
+  set spef $::env(RESULTS_DIR)/6_final.spef
+  if { ![file exists $spef] } {
+    error "trunk report: $spef is missing"
+  }
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
 }
-read_spef $spef
 set_propagated_clock [all_clocks]
 # function mode, as sign-off times it
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -50,6 +57,22 @@ proc spread {key pins} {
   if { [llength $pins] == 0 } {
     error "trunk report: no sinks for $key"
   }
+  # a clock pin that the clock does not reach is counted and named
+  set reached {}
+  set unclocked 0
+  foreach pin $pins {
+    set arrival [late $pin]
+    if { $arrival eq "" || [string is double -strict $arrival] == 0 || $arrival < -1e20 || $arrival > 1e20 } {
+      if { $unclocked < 5 } {
+        puts "trunk report: $key: [get_full_name $pin] has no clock arrival ($arrival)"
+      }
+      incr unclocked
+    } else {
+      lappend reached $pin
+    }
+  }
+  figure $key.unclocked $unclocked
+  set pins $reached
   set lates [lmap pin $pins { late $pin }]
   set earlies [lmap pin $pins { early $pin }]
   set sum 0.0
@@ -65,9 +88,7 @@ proc spread {key pins} {
 
 # the instance that drives a clock pin's net, through buffers and inverters,
 # up to the first clock gate; "" at a port
-proc gate_above {inst_name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $inst_name]
+proc gate_above {inst} {
   set term [$inst findITerm CLK]
   while { 1 } {
     set net [$term getNet]
@@ -91,12 +112,12 @@ proc gate_above {inst_name} {
 }
 
 # the chain of gates above a clock pin
-proc gates_above {inst_name} {
+proc gates_above {inst} {
   set chain {}
-  set gate [gate_above $inst_name]
+  set gate [gate_above $inst]
   while { $gate ne "" } {
     lappend chain [$gate getName]
-    set gate [gate_above [$gate getName]]
+    set gate [gate_above $gate]
   }
   return $chain
 }
@@ -106,11 +127,17 @@ proc gate_enables {key pattern} {
   set worst_setup 1e9
   set worst_hold 1e9
   set count 0
+  set untimed 0
   foreach pin [get_pins -hierarchical $pattern] {
     set setup [get_property $pin slack_max]
     set hold [get_property $pin slack_min]
-    if { $setup eq "INF" || $hold eq "INF" } {
-      error "trunk report: [get_full_name $pin] is not timed"
+    if { ![string is double -strict $setup] || ![string is double -strict $hold]
+         || abs($setup) > 1e20 || abs($hold) > 1e20 } {
+      if { $untimed < 5 } {
+        puts "trunk report: $key: [get_full_name $pin] is not timed"
+      }
+      incr untimed
+      continue
     }
     set worst_setup [expr {min($worst_setup, $setup)}]
     set worst_hold [expr {min($worst_hold, $hold)}]
@@ -120,6 +147,7 @@ proc gate_enables {key pattern} {
     error "trunk report: no gate enable matches $pattern"
   }
   figure $key.count $count
+  figure $key.untimed $untimed
   figure $key.setup_slack [format %.1f $worst_setup]
   figure $key.hold_slack [format %.1f $worst_hold]
 }
@@ -145,9 +173,10 @@ if { $level eq "port" } {
   set regional 0
   set ungated {}
   foreach pin $core_sinks {
-    set name [get_full_name [get_cells -of_objects $pin]]
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
     set behind 0
-    foreach gate [gates_above $name] {
+    foreach gate [gates_above [sta::sta_to_db_inst $cell]] {
       if { [regexp {^u_cg_(port[0-3]|ctx[0-3]|keys|ring)\.} $gate] } {
         set behind 1
       }

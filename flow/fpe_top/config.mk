@@ -64,8 +64,8 @@ export SCAN_NOT_LAST = *stage1*
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/fpe_top/gate_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/fpe_top/place_stitch.tcl
-export HOLD_SLACK_MARGIN = 0.015
-export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
 
 # clock tree
 # Timing is repaired in the post hook, once the SRAM clocks hang on the register tree and the SDC's port

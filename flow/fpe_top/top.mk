@@ -158,3 +158,18 @@ picture-top: top-place
 	  $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  $(ASAP7_LEF)/fakeram7_256x256.lef $(ASAP7_LEF)/fakeram7_64x256.lef $(TOP_VIEWS)/fpe_port.lef
+
+# layout pictures of both final levels for the README
+.PHONY: picture-final
+picture-final: port-final top-final
+	echo 'read_db $(PORT_RESULTS)/6_final.odb; write_def $(PORT_REPORTS)/6_final_picture.def' \
+	  | openroad -no_splash -exit -threads 4
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(PORT_REPORTS)/6_final_picture.def runs/fpe_port_final.png \
+	  $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+	echo 'read_db $(TOP_RESULTS)/6_final.odb; write_def $(TOP_REPORTS)/6_final_picture.def' \
+	  | openroad -no_splash -exit -threads 4
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(TOP_REPORTS)/6_final_picture.def runs/fpe_top_final.png \
+	  $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(ASAP7_LEF)/fakeram7_256x256.lef $(ASAP7_LEF)/fakeram7_64x256.lef $(TOP_VIEWS)/fpe_port.lef
