@@ -79,3 +79,9 @@ export LEAF_GATE_FLOPS = 24
 # Timing repair waits for the port budgets of the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+# scan_en and the clock gates' test enable get buffer trees after the leaf
+# gate copies (flow/scripts/test_trees.tcl): run R1 routed scan_en as one
+# 10,641-pin net.
+export TEST_TREE_NETS = scan_en clock_gate_test_enable
+export TEST_TREE_BUFFER = BUFx4_ASAP7_75t_R
+export TEST_TREE_FANOUT = 24

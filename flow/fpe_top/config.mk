@@ -73,6 +73,11 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/fpe_top/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/fpe_top/post_cts.tcl
+# scan_en and the clock gates' test enable get buffer trees before the tree (flow/scripts/test_trees.tcl):
+# the partition's run R1 routed scan_en as one 10,641-pin net.
+export TEST_TREE_NETS = scan_en clock_gate_test_enable
+export TEST_TREE_BUFFER = BUFx4_ASAP7_75t_R
+export TEST_TREE_FANOUT = 24
 # Each SRAM's clock pin gets a buffer of its own, fed from the tree so that
 # the pin is clocked about SRAM_CLOCK_LEAD ps ahead of its earliest input
 # register (design review R8).
@@ -85,3 +90,11 @@ export SRAM_CLOCK_LEAD = 50
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+# Global route leaves detailed route the last overflow. Every east-west wire of the top runs in the strip
+# above the partitions or over the SRAMs, and after the clock tree about 170 edges stayed over from the
+# tenth to the fifteenth congestion iteration (run F1), where more iterations only cost time.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+# ASAP7 has no antenna rules, and the repair after detailed route found nothing to mend but spent over
+# 20 minutes on the partition (run R1) before a second detailed route.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_route.tcl

@@ -17,3 +17,7 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "pre_cts: [dict size $::sram_clocks] SRAM clock pins set aside"
+
+# test control nets
+source $::env(PROJECT_DIR)/flow/scripts/test_trees.tcl
+detailed_placement

@@ -134,3 +134,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design_helper
 detailed_placement
+
+# test control nets, once every gate copy is in place
+source [file join [file dirname [info script]] test_trees.tcl]
+detailed_placement
