@@ -91,17 +91,18 @@ modes = ["shift"]
 reason = "test_mode passes the reset pins around the synchronizers, and they stay steady while the chains shift"
 
 [[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func"]
-reason = "scan data moves only while scan_en is high, which function mode holds low"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo.wr_gray", "u_rx_fifo.rd_gray", "u_tx_fifo.wr_gray", "u_tx_fifo.rd_gray", "enable_core", "u_mac_rx.rx_stopped"]
-reason = "Gray pointers of both FIFOs; the port enable into mac_clk and the receive status into core_clk"
+from = ["enable_core", "rx_stopped", "u_rx_fifo.rd_gray", "u_rx_fifo.rd_count[4]", "u_rx_fifo.u_wr_gray_sync.async_in", "u_tx_fifo.rd_gray", "u_tx_fifo.rd_count[4]", "u_tx_fifo.u_wr_gray_sync.async_in"]
+reason = "Gray pointers of both FIFOs (synthesis names the top bit of each read pointer after its binary count, and each write pointer after the synchronizer's input); the port enable into mac_clk and the receive status into core_clk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_rx_fifo.words", "u_tx_fifo.words"]
 reason = "FIFO words, read only behind the synchronized write pointer"
+
+# The partition asks for whole 4-byte words, so the two low bits of the
+# request length are zero by design (Interface of suwon-fpe, Lookup).
+[[allow]]
+what = "constant_output"
+names = ["req_length[0]", "req_length[1]"]
+reason = "lengths count 4-byte words; the low two bits of req_length are zero by design"

@@ -55,6 +55,7 @@ export TEST_MODE_PORT = test_mode
 export CLOCK_GATE_TEST_OR = OR2x2_ASAP7_75t_L
 export SCAN_CHAINS = core_clk {0 1 2 3} mac_clk {4}
 export SCAN_NOT_LAST = *stage1*
+export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_R
 
 # placement
 export PLACE_DENSITY = 0.62

@@ -59,6 +59,7 @@ export PDN_TCL = $(PROJECT_DIR)/flow/fpe_top/pdn.tcl
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_CHAINS = core_clk {20 21 22 23} ring_clk {24}
 export SCAN_NOT_LAST = *stage1*
+export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_R
 
 # placement
 export PLACE_DENSITY = 0.60

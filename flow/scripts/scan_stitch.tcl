@@ -112,14 +112,18 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
     }
 
     # a synchronizer's first stage never drives the scan output
-    if { [string match $::env(SCAN_NOT_LAST) [[lindex $order end] getName]] } {
-      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-    }
-    if { [string match $::env(SCAN_NOT_LAST) [[lindex $order end] getName]] } {
-      error "scan stitch: chain $chain would end on [[lindex $order end] getName]"
-    }
-
+    # The last flop that is no such stage moves to the end of the chain.
     set chain [lindex $chains $strip]
+    for { set last [expr {[llength $order] - 1}] } { $last >= 0 } { incr last -1 } {
+      if { ![string match $::env(SCAN_NOT_LAST) [[lindex $order $last] getName]] } {
+        break
+      }
+    }
+    if { $last < 0 } {
+      error "scan stitch: every flop of chain $chain is a synchronizer's first stage"
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     if { $scan_in == "NULL" || $scan_out == "NULL" } {
@@ -145,11 +149,30 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
     }
 
     # the scan output, or its port buffer, leaves its tie cell for the last flop
-    set target $scan_out
+    # A port without a buffer gets one, so that no flop drives a pin of the
+    # block directly (sign-off's port_buffers).
     set port_buffer [port_buffer [$scan_out getNet] output]
-    if { $port_buffer != "NULL" } {
-      set target [$port_buffer findITerm A]
+    if { $port_buffer == "NULL" } {
+      set old_net [$scan_out getNet]
+      if { $old_net != "NULL" } {
+        $scan_out disconnect
+        # a tie cell left driving nothing goes
+        set iterms [$old_net getITerms]
+        if { [llength $iterms] == 1 && [llength [$old_net getBTerms]] == 0
+             && [string match TIE* [[[lindex $iterms 0] getInst] getMaster] getName]] } {
+          odb::dbInst_destroy [[lindex $iterms 0] getInst]
+          odb::dbNet_destroy $old_net
+        }
+      }
+      set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+      $scan_out connect $port_net
+      set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$chain"]
+      [$port_buffer findITerm Y] connect $port_net
+      set box [[lindex [$scan_out getBPins] 0] getBBox]
+      $port_buffer setLocation [$box xMin] [expr {max([$box yMin] - 2000, 0)}]
+      $port_buffer setPlacementStatus PLACED
     }
+    set target [$port_buffer findITerm A]
     set tie [$target getNet]
     $target disconnect
     $target connect $source
@@ -157,6 +180,9 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
       odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
       odb::dbNet_destroy $tie
     }
+    # Timing repair removes buffers that it finds in the way; this one stays
+    # (run R1 lost those of chains 0 to 3).
+    $port_buffer setDoNotTouch 1
     puts "scan stitch: chain $chain on $clock, [llength $order] flops"
   }
 }
