@@ -103,3 +103,12 @@ reason = "ring bridge handshake toggles"
 scheme = "qualified"
 from = ["u_bridge.request_opcode", "u_bridge.request_address"]
 reason = "request held on ring_clk until the core side has seen its toggle"
+
+# die outline at the RTL freeze
+# The top's floorplan sizes the die for 52% utilization around the
+# partitions and SRAMs: 359.856 x 300.240 um = 108,043 um2 with the
+# partition of run R1 (run T5). The partition of run R2 is 0.27 um wider and
+# 0.54 um taller, so the outline is held to 108,600 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 108600

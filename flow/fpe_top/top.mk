@@ -140,10 +140,10 @@ ci:
 	  PORT_EARLY=build/ci/port-early TOP_EARLY=build/ci/top-early PORT_VIEW_STAGE=cts
 	@echo "ci: 7 passed, 0 failed"
 
-# the bench, then its mutants, beside the partition's flow
+# the bench, its mutants and coverage (from the RTL freeze on), beside the partition's flow
 .PHONY: ci-signoff
 ci-signoff:
-	signoff run signoff/fpe_top.toml --only lock,design,bench,mutants --out build/ci/bench
+	signoff run signoff/fpe_top.toml --only lock,design,bench,mutants,coverage --out build/ci/bench
 
 # layout picture of the placed top for the README
 # The picture is generated: the DEF of the placed database drawn with cell
