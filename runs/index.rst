@@ -109,6 +109,56 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - n/a
      - n/a
      - `bench_1`_
+   * - T4
+     - fpe_top
+     - clock tree; global route stopped, not converging
+     - +2.5 after repair (tree step)
+     - 0
+     - met, 6,720 buffers
+     - 10,852 edges at iteration 15 of 30
+     - not run
+     - not read
+     - `top_route_t5`_
+   * - F1
+     - fpe_top
+     - placement and global route, new SRAM row
+     - not read
+     - not read
+     - not read
+     - 127 edges (19,925 on the old row)
+     - not run
+     - not read
+     - `top_floorplan_f1`_
+   * - R1
+     - fpe_port
+     - GDS and full sign-off run
+     - -40.2 (routed, sign-off)
+     - -332.4 (27 endpoints)
+     - -13.5 (292 endpoints)
+     - 0
+     - 0 (detailed route); deck passes on 36 windows
+     - 9,758
+     - `port_route_r1`_
+   * - T5
+     - fpe_top
+     - clock tree and global route
+     - +0.9 after repair (tree step)
+     - 0
+     - met, 3,538 buffers
+     - 31 edges
+     - not run
+     - not read
+     - `top_route_t5`_
+   * - R2
+     - fpe_port
+     - global route; detailed route running at the end of the pass
+     - +0.4 after repair
+     - 0
+     - -4.2 on one input, within the margin pass
+     - 0
+     - not run
+     - 9,511
+     - `port_route_r2`_
 
 .. _port_place_1: port_place_1.rst
 .. _port_place_2: port_place_2.rst
@@ -117,3 +167,7 @@ otherwise. Area is standard-cell area without fill, taps or macros.
 .. _top_place_1: top_place_1.rst
 .. _place_3: place_3.rst
 .. _bench_1: bench_1.rst
+.. _top_route_t5: top_route_t5.rst
+.. _top_floorplan_f1: top_floorplan_f1.rst
+.. _port_route_r1: port_route_r1.rst
+.. _port_route_r2: port_route_r2.rst

@@ -34,8 +34,8 @@ proc um2 {box} {
 
 # cells by kind
 # Physical cells (taps, fill, decaps) carry no logic and are left out of the
-# counts; utilization counts every standard cell's area over the core less
-# the macros and partitions, as the plan defines it.
+# counts; utilization counts the other standard cells' area over the core
+# less the macros and partitions, as the plan defines it.
 set logic 0
 set slvt 0
 set std_area 0.0
@@ -48,11 +48,11 @@ foreach inst [$block getInsts] {
     lappend macros $inst
     continue
   }
-  set std_area [expr {$std_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set name [$master getName]
   if { [regexp {^(TAPCELL|FILLER|FILLERxp|DECAP)} $name] } {
     continue
   }
+  set std_area [expr {$std_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   incr logic
   if { [string match *_ASAP7_75t_SL $name] } {
     incr slvt
@@ -65,7 +65,7 @@ if { $logic == 0 } {
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set utilization [expr {100.0 * $std_area / ([um2 $core] - $macro_area)}]
-puts [format "%-52s %12.1f  %-14s" "standard cells, area over free core (%), final" $utilization "(52 at start)"]
+puts [format "%-52s %12.1f  %-14s" "logic cells, area over free core (%), final" $utilization "(52 at start)"]
 puts [format "%-52s %12d" "logic cells (no taps, fill or decaps)" $logic]
 set share [expr {100.0 * $slvt / $logic}]
 row "SLVT share of cells (%)" [format %.1f $share] "<= 35" [expr {$share <= 35.0}]

@@ -13,9 +13,14 @@ gates and seven SRAM macros along the north edge.
 
 ![fpe_top after global placement](runs/fpe_top_placed.png)
 
-The design is not signed off. Both levels are placed, and the partition
-has been taken once through its clock tree and global route; detailed
-routing, GDS and sign-off are open (see Status).
+The partition `fpe_port` after routing, fill and GDS (run R1):
+
+![fpe_port routed](runs/fpe_port_r1.png)
+
+The design is not signed off. The partition has been routed to GDS and
+through a full `signoff run` (run R1, on the flow as it was before this
+pass's fixes); the top has been taken through its clock tree and global
+route (run T5). See Status.
 
 ## Documents
 
@@ -29,51 +34,61 @@ routing, GDS and sign-off are open (see Status).
 ## Targets and results
 
 Figures name the run that made them (runs/index.rst). Slack is at the slow
-corner, hold at the fast corner. Placement figures leave out 384
-registers behind a synthesis clock gate with a constant enable, which the
-timer does not clock (runs G1 and P3).
+corner, hold at the fast corner. R1 figures come from `signoff run` on the
+routed partition unless marked otherwise.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| core clock | 1.000 GHz | partition WNS -41.8 ps (1 endpoint), top WNS +41.7 ps, after placement | P3, T3 |
-| mac_clk | 212.5 MHz +100 ppm | partition WNS +2337 ps | P3 |
-| ring_clk | 100 MHz | top WNS +4460 ps | T3 |
+| core clock, partition | 1.000 GHz | routed: setup -40.2 ps (27 endpoints), req_valid output -8.4 ps | R1 |
+| core clock, top | 1.000 GHz | +0.9 ps after the tree (placement parasitics); not routed | T5 |
+| mac_clk | 212.5 MHz +100 ppm | partition routed: met | R1 |
+| ring_clk | 100 MHz | top WNS +4460 ps after placement | T3 |
+| hold at FF | no violation | partition routed: -13.5 ps (292 endpoints, rsp_key inputs) | R1 |
 | throughput per port | 13.598 Gb/s or more | 13.604 Gb/s (lowest port) | B1 |
 | lookup, request to last beat | 10 core cycles or less | 8 cycles, assertion in `fpe_ctx_pipe` | B1 |
-| partition cells (estimate) | about 27,000 | 47,368 logic cells at synthesis (S = 2) | P3 |
+| partition cells (estimate) | about 27,000 | 47,368 logic cells at synthesis (S = 2); 60,526 routed without taps and fill | P3, R1 |
 | top's own cells (estimate) | about 15,000 | 36,705 placed | T3 |
-| utilization at floorplan | 52% | partition 52.0%, top 52.0% | P3, T3 |
-| die | about 1.2 times as wide as tall | 359.9 x 300.2 um (1.20) | T3 |
-| channels between partitions | 12 um or less | 8 um | T3 |
-| SLVT share | 35% or less | partition 5.1%, top 4.8% | P3, T3 |
-| core_clk inside the partition | 350 ps or less, skew 80 ps or less | 277-318 ps, skew 41 ps (partition alone) | G1 |
-| mac_clk | 350 ps or less, skew 80 ps or less | 262-286 ps, skew 25 ps | G1 |
-| core_clk to partition pin, block-wide skew, gated share | 250 ps, 100 ps, 95% | not measured yet | |
-| gate enables | setup and hold met, no exception | partition: one gate's enable -85.7 ps | G1 |
-| hold at FF | no violation | partition -9.3 ps after repair | G1 |
-| routing layers | M1-M6 partition, M1-M7 top | partition global route: no overflow | G1 |
-| static IR drop | 0.5% partition, 1.5% top | not measured yet | |
-| DRC, LVS | clean | not run yet | |
+| utilization at floorplan | 52% | partition 52.0%, top 51.8% | P3, T5 |
+| die | about 1.2 times as wide as tall | 359.9 x 300.2 um (1.20), 108,043 um2 | T5 |
+| channels between partitions | 12 um or less | 8 um | T5 |
+| SLVT share | 35% or less | partition 4.5% routed; top 4.8% placed | R1, T3 |
+| core_clk inside the partition | 350 ps or less, skew 80 ps or less | 263.6-313.6 ps, skew 50.0 ps (routed, trunk report) | R1 |
+| mac_clk | 350 ps or less, skew 80 ps or less | 197.5-233.4 ps, skew 35.9 ps inside the partition | R1 |
+| core_clk to partition pin | 250 ps or less | 239-260 ps with placement estimates after the tree; not routed | T4 |
+| block-wide skew, gated share | 100 ps, 95% | not measured on a routed top; 99.3% of sinks behind a regional gate after the tree | T4 |
+| SRAM clock ahead of its registers | about 50 ps (R8) | 55.6 to 125.6 ps after the tree | T4 |
+| gate enables | setup and hold met, no exception | partition: response registers' gate -76.8 ps (removed in R2); top after the tree: met | R1, T4 |
+| routing layers | M1-M6 partition, M1-M7 top | partition: no signal above M6 | R1 |
+| static IR drop | 0.5% partition, 1.5% top | not measured: the workload fails on the final netlist | R1 |
+| DRC, LVS | clean | partition: clean (deck on 36 windows; LVS by trace, the kit has no deck) | R1 |
 
 The sizing parameter S (round units of the XTS engine, `ROUND_UNITS`) is
 2, the setting nearest the partition estimate. The true sizes are above.
 
 ## Status
 
-Run so far: the testbench (all 17 items pass), mutants (the partition
-passes; the top catches 24 of 30, under its bar of 26, listed), coverage
-(99.3% of lines, 98.3% of branches), the reference model's self test, the
-four-state simulation, the scan shift simulation of both placed levels,
-placement of both levels, `signoff run --early` on both, and one clock
-tree and global route of the partition. Not run yet: detailed routing,
-GDS, the full `signoff run` of either level, flat timing, the trunk report,
-IR drop, DRC and LVS. Every open item stands in signoff/pending.
+RTL freeze: commit 92787b2 ("RTL freeze: coverage joins CI"). From then on
+an RTL change needs a reason from a report, a review finding or a failing
+test. The RTL is unchanged since the first layout pass.
+
+Run in this pass: the partition through route, GDS and a full
+`signoff run` (R1); the top through its tree and global route (T5), after
+a new SRAM row cut its global-route overflow from 19,925 to 127 edges (F1);
+the trunk report and the target script on the routed partition. Found and
+fixed in the flow, not yet in a routed run: buffer trees on `scan_en` and
+the test enable (R1 routed `scan_en` as one 10,641-pin net), scan output
+port buffers, the response registers' clock gate and 500 ps budget (R2).
+Open: the final partition netlist fails gate simulation although `equiv`
+proves it equal to the synthesized netlist, which passes (cause not
+found); the top is not routed, so its sign-off run, flat timing, the
+block-wide trunk figures and IR drop were not run. Every open item stands
+in signoff/pending with its figure.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), and
 OpenROAD with OpenROAD-flow-scripts, Yosys with read_slang, Verilator 5,
-Icarus Verilog 13, KLayout's Python module and Python 3. `.ci/run` checks
+Icarus Verilog 13, OpenSTA (`sta`, for flat timing), KLayout's Python module and Python 3. `.ci/run` checks
 for them and installs the few Debian packages it calls.
 
 ## Test
@@ -82,17 +97,22 @@ for them and installs the few Debian packages it calls.
 make ci
 ```
 
-runs `signoff run signoff/fpe_top.toml --only lock,design,bench,mutants`,
-the partition's flow through placement, `signoff run --early` on both levels
-the floorplan checks of both levels and the four-state simulation, in
-about 20 minutes. Further targets:
+runs `signoff run signoff/fpe_top.toml --only lock,design,bench,mutants,coverage`,
+the partition's flow through placement, `signoff run --early` on both
+levels, the floorplan checks of both levels and the four-state simulation.
+Further targets:
 
 | Target | What it does |
 | --- | --- |
+| `make signoff` | both levels to GDS, then `signoff run` on each, the trunk report, flat timing, the target script and scan shift on the final databases; prints the time it took |
+| `make port-final`, `make top-final` | one level to GDS; `port-cts`, `port-route`, `top-cts`, `top-route` stop earlier |
+| `make trunk-report` | clock insertion, skew, gating share and gate enables of both levels (tests/trunk_report.tcl, .py) |
+| `make flat-timing` | both netlists linked, each copy with the partition's parasitics, every mode and corner (tests/flat_timing.tcl) |
+| `make targets-port`, `make targets-top` | utilization, aspect, channels, SLVT share and routing layers (tests/targets.tcl) |
 | `make model-test` | reference model against FIPS 197 and IEEE 1619 vectors |
 | `make four-state` | four-state simulation of `fpe_top`, control outputs known after reset |
-| `make port-place`, `make top-place` | flow of each level through placement |
-| `make scan-shift-port`, `make scan-shift-top` | shift through every scan chain of the placed level |
+| `make scan-shift-port`, `make scan-shift-top` | shift through every scan chain of the newest database of the level |
 | `make check-floorplan`, `make check-floorplan-top` | placed design held to the floorplan targets |
-| `make port-cts`, `make port-route` | partition through clock tree and global route |
-| `make picture-top` | the layout picture above, drawn from the placed top |
+| `make picture-top`, `make picture-final` | layout pictures, drawn by flow/scripts/layout_picture.py |
+
+`make signoff` has not yet been run whole: the top has not reached GDS.
