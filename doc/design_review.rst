@@ -72,9 +72,14 @@ S1 to S5 from a second reading of the plan.
      - Seven SRAMs of 233 um cannot each have their own pin channel, and
        hold on 1,856 SRAM inputs would take thousands of buffers.
      - medium
-     - Pin edges face each other in pairs across shared channels; port
-       registers above their own partition; SRAM clock pins early.
-     - placed top: layout picture, hold buffer count at SRAM inputs
+     - Each context SRAM faces a channel of its own above its partition,
+       enc and dec share the key store's channel (the paired row overflowed
+       global route, run F1); SRAM clock pins early through a buffer of
+       their own.
+     - top after the tree: SRAM clocks 55.6 to 126 ps ahead of their
+       earliest input register, no hold miss at SRAM inputs (T4); global
+       route overflow 19,925 edges on the paired row, 127 on the new one
+       (F1)
    * - R9
      - A throughput figure in bytes reads 13.573 Gb/s for a design with no
        back-pressure and fails the 13.598 limit.
