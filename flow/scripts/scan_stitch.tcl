@@ -159,7 +159,7 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
         # a tie cell left driving nothing goes
         set iterms [$old_net getITerms]
         if { [llength $iterms] == 1 && [llength [$old_net getBTerms]] == 0
-             && [string match TIE* [[[lindex $iterms 0] getInst] getMaster] getName]] } {
+             && [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]] } {
           odb::dbInst_destroy [[lindex $iterms 0] getInst]
           odb::dbNet_destroy $old_net
         }
