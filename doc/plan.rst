@@ -239,6 +239,13 @@ own latency, about 200 ps, one cycle later. The enable path therefore
 keeps about 1000 - 550 + 200 = 650 ps less setup and uncertainty, about
 550 ps, enough for a local wire. No exception is set on any gate enable.
 
+As built so far (runs T4 and T5), the tree from the port to the regional
+gates and below them is the tree builder's own, with the gates placed by
+script; a trunk and spine of the project's own are not built yet. After
+the tree, with placement estimates, the partition pins lay at 239 to
+260 ps and the top's registers at 563 to 674 ps (T4), so the pin budget
+of 250 ps and the block-wide skew are not yet met.
+
 Below the regional gates, synthesis gates every group of eight or more
 registers that share an enable. Each such gate is split into copies of at
 most 24 registers, placed at the centroid of their registers, so that a
