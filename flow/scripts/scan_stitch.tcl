@@ -180,9 +180,11 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
       odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
       odb::dbNet_destroy $tie
     }
-    # Timing repair removes buffers that it finds in the way; this one stays
-    # (run R1 lost those of chains 0 to 3).
-    $port_buffer setDoNotTouch 1
+    # Timing repair removes buffers that it finds in the way; the net from
+    # this one to the port is held, so that the buffer stays (run R1 lost
+    # those of chains 0 to 3). The buffer itself is left free: a dont_touch
+    # buffer stops repair_design from buffering the net in front of it.
+    [[$port_buffer findITerm Y] getNet] setDoNotTouch 1
     puts "scan stitch: chain $chain on $clock, [llength $order] flops"
   }
 }
