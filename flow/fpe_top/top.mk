@@ -71,7 +71,9 @@ else
 endif
 	touch $@
 
-$(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH):
+# The flow's synthesis reads the partition's Liberty view as a black box, so
+# the views must exist, though their timing does not reach the netlist.
+$(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH): | $(TOP_STAMPS)/views-$(TOP_VIEWS_HASH)
 	mkdir -p $(TOP_STAMPS)
 	rm -f $(TOP_STAMPS)/synth-* $(TOP_STAMPS)/floorplan-* $(TOP_STAMPS)/place-* $(TOP_STAMPS)/cts-* \
 	  $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
