@@ -99,8 +99,8 @@ make ci
 
 runs `signoff run signoff/fpe_top.toml --only lock,design,bench,mutants,coverage`,
 the partition's flow through placement, `signoff run --early` on both
-levels, the floorplan checks of both levels and the four-state simulation.
-Further targets:
+levels, the floorplan checks of both levels and the four-state simulation,
+in about 25 minutes from a clean clone with an empty HOME. Further targets:
 
 | Target | What it does |
 | --- | --- |
