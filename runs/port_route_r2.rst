@@ -31,6 +31,7 @@ Figures::
                  (cfg_enable, 0 ps minimum input delay) within the 15 ps margin pass
    cell area 9,511 um2 (61%) after global route
 
-Detailed route was still running on 4 threads when this pass ended; the
-run does not have the scan enable trees or the kept scan output buffers,
-which came after it started.
+Detailed route was still running on 4 threads when this pass ended (1,466
+violations after its second optimization iteration, three and a half hours
+in); the run does not have the scan enable trees or the kept scan output
+buffers, which came after it started.
