@@ -141,7 +141,7 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - `port_route_r1`_
    * - T5
      - fpe_top
-     - clock tree and global route
+     - clock tree and global route; stopped in the post-repair incremental route (GRT-0232)
      - +0.9 after repair (tree step)
      - 0
      - met, 3,538 buffers

@@ -37,8 +37,14 @@ route on 8 threads::
 
    tree step: setup +0.9 ps after repair; hold repaired to the 15 ps margin with 3,538 buffers
    global route: 15 congestion iterations, overflow 31 edges (M2 5, M4 15, M6 11), 4,035 s
-   repair_design after global route: 270 buffers in 146 nets, 300 s; its incremental
-   global route was still running (past 60 minutes) when the pass ended
+   repair_design after global route: 270 buffers in 146 nets, 300 s
+   its incremental global route, after 2 h 50 min of the stage:
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The stock stage allows congestion only in its first global route; the
+incremental routes after repair_design and repair_timing stop on it. The
+top needs a global route that ends with no overflow (or the stage's
+repairs left out), before detailed route can start.
 
 The views of R1's final database give the partition's core clock
 272.2 ps of slow-corner insertion against 340.2 ps in the global-route

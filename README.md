@@ -20,7 +20,8 @@ The partition `fpe_port` after routing, fill and GDS (run R1):
 The design is not signed off. The partition has been routed to GDS and
 through a full `signoff run` (run R1, on the flow as it was before this
 pass's fixes); the top has been taken through its clock tree and global
-route (run T5). See Status.
+route (run T5), whose stage then stopped on congestion in its incremental
+route after repair. See Status.
 
 ## Documents
 
@@ -72,7 +73,8 @@ an RTL change needs a reason from a report, a review finding or a failing
 test. The RTL is unchanged since the first layout pass.
 
 Run in this pass: the partition through route, GDS and a full
-`signoff run` (R1); the top through its tree and global route (T5), after
+`signoff run` (R1); the top through its tree and global route (T5; 31 edges over, then the
+stage stopped on congestion in its incremental route after repair), after
 a new SRAM row cut its global-route overflow from 19,925 to 127 edges (F1);
 the trunk report and the target script on the routed partition. Found and
 fixed in the flow, not yet in a routed run: buffer trees on `scan_en` and
