@@ -151,13 +151,13 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - `top_route_t5`_
    * - R2
      - fpe_port
-     - global route; detailed route running at the end of the pass
-     - +0.4 after repair
+     - GDS and full sign-off run (OPEN)
+     - +0.2 (routed, sign-off)
      - 0
-     - -4.2 on one input, within the margin pass
+     - -1.2 (1 endpoint)
      - 0
-     - not run
-     - 9,511
+     - 0 (detailed route and deck)
+     - 9,438
      - `port_route_r2`_
 
 .. _port_place_1: port_place_1.rst

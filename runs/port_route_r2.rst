@@ -1,5 +1,5 @@
-R2: fpe_port on the current flow, from synthesis
-=================================================
+R2: fpe_port on this pass's flow, from synthesis to sign-off
+===========================================================
 
 ``make port-final`` from synthesis, with the changes that G1 and the
 first try of this run called for:
@@ -31,7 +31,33 @@ Figures::
                  (cfg_enable, 0 ps minimum input delay) within the 15 ps margin pass
    cell area 9,511 um2 (61%) after global route
 
-Detailed route was still running on 4 threads when this pass ended (1,466
-violations after its second optimization iteration, three and a half hours
-in); the run does not have the scan enable trees or the kept scan output
-buffers, which came after it started.
+Detailed route took 16,913 s on 4 threads and ended with no violation.
+The stock antenna pass then stood on the 10,641-pin ``scan_en`` net as in
+R1, and the routed database was written from the running router the same
+way (57,371 signal nets wired, none open); fill, the final report and GDS
+followed, and ``signoff run signoff/fpe_port.toml`` ran every check. The
+run does not have the scan enable trees or the kept scan port buffers,
+which came after it started.
+
+Sign-off::
+
+   SIGNOFF OPEN fpe_port (not signed off): 20 passed; open: gatesim, rtl, power, ir,
+   slack, electrical, record
+   setup  func SS +0.2 ps, TT +59.1 ps, FF +87.0 ps; shift SS +721 ps
+   hold   func SS +0.5 ps, TT +8.8 ps, FF -1.2 ps (1 endpoint: cfg_enable into enable_core)
+   drc 0 (deck on 36 of 180 windows), router violations 0, LVS by trace passes
+   clock latency 263 ps, skew 53.9 ps, clock slew 39 ps (slow)
+   placed cells 57,451, cell area 9,438 um2, utilization 60.5%
+   coverage 100% of lines, 99.7% of branches; mutants 86.7% (control 80%)
+   open: gatesim on the final netlist (as in R1), rtl (144 FIFO word registers, as in
+         R1), electrical (scan_en slew up to 712 ns; scan_in[4], scan_out[0..3] without
+         buffer), power and ir (the workload fails on the final netlist)
+
+``tests/trunk_report.tcl`` at the partition level::
+
+   slow  core_clk 257.5-320.0 ps (skew 62.5), mac_clk 216.8-244.9 ps (skew 28.1)
+         gate enables: setup -2.4 ps, hold +134.1 ps (sign-off: the same enable at +0.2 ps)
+   fast  core_clk 162.3-216.3 ps, mac_clk 134.1-161.6 ps; enables setup +175.1, hold +59.4
+
+``tests/targets.tcl``: 57,451 logic cells, 60.1% final utilization, SLVT
+5.2%, no signal above M6: TARGETS PASS.

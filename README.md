@@ -18,8 +18,8 @@ The partition `fpe_port` after routing, fill and GDS (run R1):
 ![fpe_port routed](runs/fpe_port_r1.png)
 
 The design is not signed off. The partition has been routed to GDS and
-through a full `signoff run` (run R1, on the flow as it was before this
-pass's fixes); the top has been taken through its clock tree and global
+through a full `signoff run` twice (R1 on the first session's flow, R2 on
+this pass's: SIGNOFF OPEN, every failure listed); the top has been taken through its clock tree and global
 route (run T5), whose stage then stopped on congestion in its incremental
 route after repair. See Status.
 
@@ -35,33 +35,33 @@ route after repair. See Status.
 ## Targets and results
 
 Figures name the run that made them (runs/index.rst). Slack is at the slow
-corner, hold at the fast corner. R1 figures come from `signoff run` on the
-routed partition unless marked otherwise.
+corner, hold at the fast corner. R1 and R2 figures come from `signoff run` on
+the routed partition unless marked otherwise.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| core clock, partition | 1.000 GHz | routed: setup -40.2 ps (27 endpoints), req_valid output -8.4 ps | R1 |
+| core clock, partition | 1.000 GHz | routed: setup met at every corner (SS +0.2 ps) | R2 |
 | core clock, top | 1.000 GHz | +0.9 ps after the tree (placement parasitics); not routed | T5 |
-| mac_clk | 212.5 MHz +100 ppm | partition routed: met | R1 |
+| mac_clk | 212.5 MHz +100 ppm | partition routed: met | R2 |
 | ring_clk | 100 MHz | top WNS +4460 ps after placement | T3 |
-| hold at FF | no violation | partition routed: -13.5 ps (292 endpoints, rsp_key inputs) | R1 |
+| hold at FF | no violation | partition routed: -1.2 ps (1 endpoint, cfg_enable input) | R2 |
 | throughput per port | 13.598 Gb/s or more | 13.604 Gb/s (lowest port) | B1 |
 | lookup, request to last beat | 10 core cycles or less | 8 cycles, assertion in `fpe_ctx_pipe` | B1 |
-| partition cells (estimate) | about 27,000 | 47,368 logic cells at synthesis (S = 2); 60,526 routed without taps and fill | P3, R1 |
+| partition cells (estimate) | about 27,000 | 47,548 logic cells at synthesis (S = 2); 57,451 routed without taps and fill | R2 |
 | top's own cells (estimate) | about 15,000 | 36,705 placed | T3 |
 | utilization at floorplan | 52% | partition 52.0%, top 51.8% | P3, T5 |
 | die | about 1.2 times as wide as tall | 359.9 x 300.2 um (1.20), 108,043 um2 | T5 |
 | channels between partitions | 12 um or less | 8 um | T5 |
-| SLVT share | 35% or less | partition 4.5% routed; top 4.8% placed | R1, T3 |
-| core_clk inside the partition | 350 ps or less, skew 80 ps or less | 263.6-313.6 ps, skew 50.0 ps (routed, trunk report) | R1 |
-| mac_clk | 350 ps or less, skew 80 ps or less | 197.5-233.4 ps, skew 35.9 ps inside the partition | R1 |
+| SLVT share | 35% or less | partition 5.2% routed; top 4.8% placed | R2, T3 |
+| core_clk inside the partition | 350 ps or less, skew 80 ps or less | 257.5-320.0 ps, skew 62.5 ps (routed, trunk report) | R2 |
+| mac_clk | 350 ps or less, skew 80 ps or less | 216.8-244.9 ps, skew 28.1 ps inside the partition | R2 |
 | core_clk to partition pin | 250 ps or less | 239-260 ps with placement estimates after the tree; not routed | T4 |
 | block-wide skew, gated share | 100 ps, 95% | not measured on a routed top; 99.3% of sinks behind a regional gate after the tree | T4 |
 | SRAM clock ahead of its registers | about 50 ps (R8) | 55.6 to 125.6 ps after the tree | T4 |
-| gate enables | setup and hold met, no exception | partition: response registers' gate -76.8 ps (removed in R2); top after the tree: met | R1, T4 |
-| routing layers | M1-M6 partition, M1-M7 top | partition: no signal above M6 | R1 |
-| static IR drop | 0.5% partition, 1.5% top | not measured: the workload fails on the final netlist | R1 |
-| DRC, LVS | clean | partition: clean (deck on 36 windows; LVS by trace, the kit has no deck) | R1 |
+| gate enables | setup and hold met, no exception | partition: worst -2.4 ps by the flow's extraction, +0.2 ps by sign-off's (R1: -76.8 ps); top after the tree: met | R2, T4 |
+| routing layers | M1-M6 partition, M1-M7 top | partition: no signal above M6 | R2 |
+| static IR drop | 0.5% partition, 1.5% top | not measured: the workload fails on the final netlist | R2 |
+| DRC, LVS | clean | partition: clean (deck on 36 windows; LVS by trace, the kit has no deck) | R2 |
 
 The sizing parameter S (round units of the XTS engine, `ROUND_UNITS`) is
 2, the setting nearest the partition estimate. The true sizes are above.
@@ -73,7 +73,8 @@ an RTL change needs a reason from a report, a review finding or a failing
 test. The RTL is unchanged since the first layout pass.
 
 Run in this pass: the partition through route, GDS and a full
-`signoff run` (R1); the top through its tree and global route (T5; 31 edges over, then the
+`signoff run` (R1, then R2 on the mended flow: setup met at every corner,
+hold -1.2 ps on one endpoint, DRC and LVS clean); the top through its tree and global route (T5; 31 edges over, then the
 stage stopped on congestion in its incremental route after repair), after
 a new SRAM row cut its global-route overflow from 19,925 to 127 edges (F1);
 the trunk report and the target script on the routed partition. Found and
