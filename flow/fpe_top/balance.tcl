@@ -11,17 +11,21 @@
 # block-wide skew is the spread of all of them, so the middles are matched
 # rather than the means.
 # Sourced twice by flow/fpe_top/post_cts.tcl: with ::balance_stage set to
-# subtrees before the SRAM clocks are placed, and to branches after.
+# subtrees before the SRAM clocks are placed, and to branches after; and
+# once more by flow/fpe_top/pre_global_route.tcl after the first global
+# route, with ::balance_stage set to routed (see there).
 set block [ord::get_db_block]
 set db [ord::get_db]
 set delay_master [$db findMaster $::env(TRUNK_DELAY_BUFFER)]
 if { $delay_master eq "NULL" } {
   utl::error FLW 33 "balance: no cell $::env(TRUNK_DELAY_BUFFER)"
 }
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if { $::balance_stage ne "routed" } {
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 
 # the head of each branch, a top regional gate or the ungated buffer, and the
 # root buffer of the tree builder's register subtree on the way, if any
@@ -91,7 +95,7 @@ proc middle_late { pins } {
 }
 
 # one more chain buffer between the spine and the head
-proc delay_step { head index } {
+proc delay_step { head index { tag delay } } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(TRUNK_DELAY_BUFFER)]
   set input [$head findITerm CLK]
@@ -99,7 +103,7 @@ proc delay_step { head index } {
     set input [$head findITerm A]
   }
   set upstream [$input getNet]
-  set name "[string map {. _} [$head getName]]_delay$index"
+  set name "[string map {. _} [$head getName]]_$tag$index"
   set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
@@ -154,6 +158,88 @@ if { $::balance_stage eq "subtrees" } {
     puts [format "balance: %s, %d registers of %s, centred on %.1f ps against %.1f ps behind the leaf gates, %d delay buffers, now %.1f ps" \
       $name [llength $pins] $root $before $gated $added $late]
   }
+} elseif { $::balance_stage eq "routed" } {
+  # Run T9 read the tree stage's estimate of clock wires (M5) optimistic:
+  # with the routed wires the partition pins came 35 to 40 ps later than
+  # estimated, the key store and ring regions 0 to 36 ps, and the context
+  # regions 42 to 150 ps, so the regions no longer met the partitions.
+  # Here the regions and the ungated branch are balanced again with the
+  # parasitics of the first global route, which read every branch of T9
+  # within 10 to 25 ps of the routed figures and in the same order: chain
+  # buffers come off a branch that stands late and go on one that stands
+  # early, and global route is brought up to date. In trial X5 (run T9's
+  # placement) this brought every register of the top within 486 to 568 ps
+  # and the worst hold from -55 ps to -16 ps before repair.
+  set pin_sum 0.0
+  foreach port {0 1 2 3} {
+    set pin_sum [expr { $pin_sum + [get_property [get_pins u_port$port/core_clk] arrival_max_rise] }]
+  }
+  set target [expr { $pin_sum / 4 + $::env(PORT_CORE_LATENCY) }]
+  puts [format "balance (routed): partition pins at %.1f ps on average, target %.1f ps" [expr { $pin_sum / 4 }] $target]
+  global_route -start_incremental
+  dict for {name pins} $branches {
+    set head [$block findInst $name]
+    set before [middle_late $pins]
+    # the chain above the head, nearest first
+    set chain {}
+    set input [$head findITerm CLK]
+    if { $input eq "NULL" } {
+      set input [$head findITerm A]
+    }
+    while { 1 } {
+      set driver [[$input getNet] getFirstOutput]
+      if { $driver eq "NULL" } {
+        break
+      }
+      set inst [$driver getInst]
+      if { [[$inst getMaster] getName] ne $::env(TRUNK_DELAY_BUFFER) || ![string match "[string map {. _} $name]_*delay*" [$inst getName]] } {
+        break
+      }
+      lappend chain $inst
+      set input [$inst findITerm A]
+    }
+    # a chain buffer with its wire, from the tree stage's figures
+    set step 22.0
+    set change [expr { int(round(($target - $before) / $step)) }]
+    # The chain buffer on the spine stays, so that no spine net changes:
+    # in trial X5 taking the whole chain of context region 0 off put its
+    # gate on the west arm, whose incremental route then read partition
+    # 0's pin 17 ps later than a fresh global route of the same netlist.
+    if { $change < 1 - [llength $chain] } {
+      set change [expr { min(0, 1 - [llength $chain]) }]
+    }
+    if { $change < 0 } {
+      foreach buffer [lrange $chain 0 [expr { -$change - 1 }]] {
+        set out [[$buffer findITerm Y] getNet]
+        set up [[$buffer findITerm A] getNet]
+        foreach term [$out getITerms] {
+          if { [$term getInst] != $buffer } {
+            $term disconnect
+            $term connect $up
+          }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out
+      }
+    } else {
+      for { set i 0 } { $i < $change } { incr i } {
+        delay_step $head $i routed_delay
+      }
+    }
+    puts [format "balance (routed): %s, %d registers, centred on %.1f ps, chain of %d, %+d delay buffers" \
+      $name [llength $pins] $before [llength $chain] $change]
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  foreach port {0 1 2 3} {
+    puts [format "balance (routed): partition %d pin at %.1f ps" $port [get_property [get_pins u_port$port/core_clk] arrival_max_rise]]
+  }
+  dict for {name pins} $branches {
+    set arrivals [lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]
+    puts [format "balance (routed): %s now %.1f to %.1f ps, centred on %.1f ps" $name \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [middle_late $pins]]
+  }
 } else {
   set pin_sum 0.0
   foreach port {0 1 2 3} {
@@ -169,4 +255,6 @@ if { $::balance_stage eq "subtrees" } {
       $name [llength $pins] $before $added $late]
   }
 }
-detailed_placement
+if { $::balance_stage ne "routed" } {
+  detailed_placement
+}

@@ -90,11 +90,16 @@ export TEST_TREE_FANOUT = 24
 export LEAF_GATE_CELL = ICGx2_ASAP7_75t_L
 export LEAF_GATE_FLOPS = 24
 # The core_clk trunk and spine (flow/fpe_top/trunk.tcl): its buffers and
-# the spine's height above the partitions in um.
-export TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+# the spine's height above the partitions in um. The trunk's buffers and
+# the ten regional gates are SLVT, about 15% faster a stage than LVT: in
+# LVT the partition pins read 257 to 267 ps with global-route parasitics
+# (trial X5), over their 250 ps budget, with five stages and about 50 ps
+# of wire between the port and a partition pin.
+export TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TRUNK_SPINE_OFFSET = 3.0
-# The partition gates drive a partition's clock pin without a tree below them.
-export TRUNK_PORT_GATE = ICGx5_ASAP7_75t_L
+# The ten regional gates: a partition gate drives a partition's clock pin,
+# a region's gate the root of its tree.
+export TRUNK_GATE = ICGx5_ASAP7_75t_SL
 # The top regions and the ungated branch are brought to the partitions'
 # latency by chains of delay buffers (flow/fpe_top/balance.tcl).
 # PORT_CORE_LATENCY is the middle of the partition's late latencies from its
@@ -128,3 +133,10 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_route.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/fpe_top/pre_final_report.tcl
+
+# eco
+# The timing ECO after detailed route (flow/scripts/eco.tcl), as in the
+# partition: hold repaired to this margin in ps with the routed wires'
+# parasitics, at the slow and fast corners. Run T9, without it, ended with
+# hold at -17.7 ps (fast), -9.0 ps (typical) and -8.2 ps (slow).
+export ECO_HOLD_MARGIN = 10

@@ -66,6 +66,15 @@ if { [info procs ::fpe_repair_timing_stock] == "" } {
       uplevel 1 [list ::fpe_repair_timing_stock {*}$args]
       return
     }
+    # 5. The regions balanced again on global-route parasitics
+    # The tree stage balances with an estimate of the clock wires that read
+    # run T9's context regions up to 150 ps early (flow/fpe_top/balance.tcl).
+    # The stage's design repair has run and global route is up to date here.
+    if { ![info exists ::fpe_balanced_routed] } {
+      set ::fpe_balanced_routed 1
+      set ::balance_stage routed
+      source $::env(PROJECT_DIR)/flow/fpe_top/balance.tcl
+    }
     uplevel 1 [list ::fpe_repair_timing_stock -setup {*}$args]
     # The scan inputs' port nets are held so that repair keeps their port
     # buffers (flow/scripts/scan_stitch.tcl), and insert_buffer stops on a

@@ -116,11 +116,20 @@ dict for {side terms} $sides {
   if { $side eq "mid" } {
     set x $x_centre
   } else {
-    set sum 0
+    # the arm buffer stands midway between the side's two partition gates,
+    # so that both partition pins lie the same wire length from it (run T9
+    # put it at the mean of all the side's gates, 58 um past the gate of
+    # partition 2, whose pin then read 264 ps)
+    set port_x {}
     foreach term $terms {
-      incr sum [term_x $term]
+      if { [string match u_cg_port* [[$term getInst] getName]] } {
+        lappend port_x [term_x $term]
+      }
     }
-    set x [expr { $sum / [llength $terms] }]
+    if { [llength $port_x] != 2 } {
+      utl::error FLW 35 "trunk: [llength $port_x] partition gates on the $side side, not 2"
+    }
+    set x [expr { ([lindex $port_x 0] + [lindex $port_x 1]) / 2 }]
   }
   set buffer [trunk_buffer core_clk_spine_$side $x [expr { $spine_y + 4 * $dbu }]]
   if { $side eq "mid" } {
@@ -143,14 +152,17 @@ dict for {side terms} $sides {
     [lmap term $terms { [$term getInst] getName }]]
 }
 
-# the partition gates drive the partition's clock pin directly: a larger
-# gate halves their 92 ps output slew (run T8, global-route parasitics)
-set port_gate_master [$db findMaster $::env(TRUNK_PORT_GATE)]
+# the regional gates as one larger cell: a partition gate drives the
+# partition's clock pin, where the larger gate halved a 92 ps output slew
+# (run T8, global-route parasitics), and a region's gate drives the root
+# of its tree, where synthesis's gate gave 155 ps of slew and 57 ps of
+# delay in run T9 (context region 0)
+set gate_master [$db findMaster $::env(TRUNK_GATE)]
+if { $gate_master eq "NULL" } {
+  utl::error FLW 36 "trunk: no cell $::env(TRUNK_GATE)"
+}
 foreach term $regional {
-  set gate [$term getInst]
-  if { [string match u_cg_port* [$gate getName]] } {
-    $gate swapMaster $port_gate_master
-  }
+  [$term getInst] swapMaster $gate_master
 }
 
 # the ungated branch on its own buffer, at the centroid of its sinks
