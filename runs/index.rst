@@ -231,6 +231,16 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - 0 (deck and router)
      - 7,121
      - `top_route_t9`_
+   * - R5
+     - fpe_port
+     - GDS and full sign-off: PASS
+     - +0.45 (sign-off)
+     - 0
+     - +3.6 FF, +36.4 SS
+     - 0
+     - 0 (deck and router)
+     - 9,381
+     - `port_route_r5`_
 
 .. _port_place_1: port_place_1.rst
 .. _port_place_2: port_place_2.rst
@@ -250,3 +260,4 @@ otherwise. Area is standard-cell area without fill, taps or macros.
 .. _port_route_r4: port_route_r4.rst
 .. _top_trunk_t8: top_trunk_t8.rst
 .. _top_route_t9: top_route_t9.rst
+.. _port_route_r5: port_route_r5.rst
