@@ -13,13 +13,14 @@ gates and seven SRAM macros along the north edge.
 
 ![fpe_top routed](runs/fpe_top_final.png)
 
-The partition `fpe_port` after routing, fill and GDS (run R4):
+The partition `fpe_port` after routing, fill and GDS (run R4; R5, which
+is signed off, redid it from the clock tree on the same placement):
 
 ![fpe_port routed](runs/fpe_port_final.png)
 
-The design is not signed off. The partition (run R4) is SIGNOFF OPEN: every
-check passes but the slew limit on one net and the record, which needs a
-pass. The top (run T9, on R4's views) is routed to GDS with the project's
+The partition is signed off: run R5 is SIGNOFF PASS, with every check of
+`signoff run` passed and its figures recorded in runs/signoff.csv. The
+design as a whole is not signed off. The top (run T9, on R4's views) is routed to GDS with the project's
 own clock trunk and run through `signoff run`; it misses setup by 37.3 ps
 on 25 endpoints, hold by up to 17.7 ps on 13, the slew limit on 211 pins,
 and the trunk's pin and skew targets. See Status.
@@ -42,20 +43,20 @@ R4's views.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| core clock, partition | 1.000 GHz | setup met at every corner (SS +1.6 ps) | R4 |
+| core clock, partition | 1.000 GHz | setup met at every corner (SS +0.45 ps, on cfg_enable to enable_core) | R5 |
 | core clock, top | 1.000 GHz | setup -37.3 ps on 25 endpoints (context region 3 into the key store's SRAM inputs); flat timing the same | T9 |
-| mac_clk | 212.5 MHz +100 ppm | met at both levels | R4, T9 |
+| mac_clk | 212.5 MHz +100 ppm | met at both levels | R5, T9 |
 | ring_clk | 100 MHz | met | T9 |
-| hold | no violation | partition: met (FF +0.4 ps, SS +29.0 ps); top: FF -17.7 ps (13 endpoints), SS -8.2 ps (4); shift mode as function mode; flat: func fast -17.7 ps (14), func slow -8.2 ps (4), shift met (+10.6 ps fast) | R4, T9 |
+| hold | no violation | partition: met (FF +3.6 ps, SS +36.4 ps); top: FF -17.7 ps (13 endpoints), SS -8.2 ps (4); shift mode as function mode; flat: func fast -17.7 ps (14), func slow -8.2 ps (4), shift met (+10.6 ps fast) | R5, T9 |
 | throughput per port | 13.598 Gb/s or more | 13.604 Gb/s (lowest port) | B1, R4 |
 | lookup, request to last beat | 10 core cycles or less | 8 cycles, assertion in `fpe_ctx_pipe` | B1 |
-| partition cells (estimate) | about 27,000 | 46,172 logic cells at synthesis (S = 2); 56,823 placed | R4 |
+| partition cells (estimate) | about 27,000 | 46,172 logic cells at synthesis (S = 2); 56,834 placed | R5 |
 | top's own cells (estimate) | about 15,000 | 31,895 logic cells at synthesis; 46,484 placed | T9 |
 | utilization | 52% at floorplan | partition 52%, top 51.7% at floorplan; 61.4% and 55.0% final | R4, T9 |
 | die | about 1.2 times as wide as tall | 358.1 x 299.2 um (1.20), 107,138 um2 | T9 |
 | channels between partitions | 12 um or less | 8.0 um | T9 |
 | SLVT share | 35% or less | partition 3.8%, top 4.0% | R4, T9 |
-| core_clk inside the partition | 350 ps or less, skew 80 ps or less | 258.0 to 310.1 ps pin to register, skew 52.1 ps (trunk report); sign-off latency 262 ps, skew 45.1 ps | R4 |
+| core_clk inside the partition | 350 ps or less, skew 80 ps or less | 257.7 to 307.4 ps pin to register at SS, skew 49.7 ps (trunk report, partition part) | R5 |
 | mac_clk | 350 ps or less, skew 80 ps or less | 250.8 ps port to register, skew 20.2 ps | T9, R4 |
 | core_clk to partition pin | 250 ps or less | 201.5, 252.4, 251.6 and 263.9 ps: three missed by 2 to 14 ps | T9 |
 | block-wide skew, gated share | 100 ps, 95% | skew 236.5 ps slow, 193.5 ps fast: missed; 99.3% behind a regional gate | T9 |
@@ -76,18 +77,18 @@ an RTL change needs a reason from a report, a review finding or a failing
 test. The RTL is unchanged since the first layout pass.
 
 Both levels have been routed, streamed to GDS and run through `signoff
-run` with every check: the partition in R4 and the top in T9, on R4's
-views. Neither is signed off.
+run` with every check: the partition in R5 (signed off) and the top in T9,
+on the views of R4, the partition run before R5.
 
-The partition passes every check but electrical and record (SIGNOFF OPEN):
-its `test_mode` net runs unbuffered from its pin to six reset bypass gates
-at 0.385 ns of slew, since both modes hold it by case analysis and the
-flow's design repair passes over constant nets. The flow now repairs the
-nets behind the test controls after the tree with the case analysis
-lifted; that needs the next partition run. R4 met setup and hold at every
-corner with 1.6 ps and 0.4 ps to spare: its ECO selected endpoints with a
-margin given in seconds, so it repaired nothing, and the flow now gives the
-margin in ps.
+The partition is signed off (run R5, SIGNOFF PASS, 26 checks). R5 redid
+R4 from the clock tree: the tree step repairs the nets behind the test
+controls with their case analysis lifted (R4's `test_mode` net ran at 0.385
+ns of slew), and the ECO after detailed route repairs hold to a 10 ps
+margin in ps. Its thinnest margins are on one path, the input `cfg_enable`
+into `enable_core`: setup +0.45 ps at SS and hold +3.6 ps at FF. That
+register hangs on the tree builder's subtree of ungated registers, about 40
+ps ahead of the latency that the port budget counts from; balancing that
+subtree, as the top does, would widen the window in the next partition run.
 
 The top has the project's own trunk and spine (flow/fpe_top/trunk.tcl):
 a trunk buffer under the SRAM row, a centre buffer and repeated spine arms
