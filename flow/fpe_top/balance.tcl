@@ -10,17 +10,18 @@
 # middle of the partition's latencies from the pin to its registers. The
 # block-wide skew is the spread of all of them, so the middles are matched
 # rather than the means.
-# Sourced twice by flow/fpe_top/post_cts.tcl: with ::balance_stage set to
-# subtrees before the SRAM clocks are placed, and to branches after; and
-# once more by flow/fpe_top/pre_global_route.tcl after the first global
-# route, with ::balance_stage set to routed (see there).
+# Sourced three times by flow/fpe_top/post_cts.tcl: with ::balance_stage set
+# to subtrees before the SRAM clocks are placed, to branches after, and to
+# routed last (see there); and by flow/fpe_top/pre_global_route.tcl with
+# ::balance_stage set to report, which only prints the branches as the
+# stage's global route reads them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set delay_master [$db findMaster $::env(TRUNK_DELAY_BUFFER)]
 if { $delay_master eq "NULL" } {
   utl::error FLW 33 "balance: no cell $::env(TRUNK_DELAY_BUFFER)"
 }
-if { $::balance_stage ne "routed" } {
+if { $::balance_stage ni {routed report} } {
   set ::clock_tree_built 1
   read_sdc $::env(TOP_SDC)
   set_propagated_clock [all_clocks]
@@ -158,25 +159,43 @@ if { $::balance_stage eq "subtrees" } {
     puts [format "balance: %s, %d registers of %s, centred on %.1f ps against %.1f ps behind the leaf gates, %d delay buffers, now %.1f ps" \
       $name [llength $pins] $root $before $gated $added $late]
   }
+} elseif { $::balance_stage eq "report" } {
+  foreach port {0 1 2 3} {
+    puts [format "balance (report): partition %d pin at %.1f ps" $port [get_property [get_pins u_port$port/core_clk] arrival_max_rise]]
+  }
+  dict for {name pins} $branches {
+    set arrivals [lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]
+    puts [format "balance (report): %s %.1f to %.1f ps, centred on %.1f ps" $name \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [middle_late $pins]]
+  }
 } elseif { $::balance_stage eq "routed" } {
   # Run T9 read the tree stage's estimate of clock wires (M5) optimistic:
   # with the routed wires the partition pins came 35 to 40 ps later than
   # estimated, the key store and ring regions 0 to 36 ps, and the context
   # regions 42 to 150 ps, so the regions no longer met the partitions.
-  # Here the regions and the ungated branch are balanced again with the
-  # parasitics of the first global route, which read every branch of T9
-  # within 10 to 25 ps of the routed figures and in the same order: chain
-  # buffers come off a branch that stands late and go on one that stands
-  # early, and global route is brought up to date. In trial X5 (run T9's
-  # placement) this brought every register of the top within 486 to 568 ps
-  # and the worst hold from -55 ps to -16 ps before repair.
+  # Here the tree is global-routed once, with the global-route stage's
+  # settings, and the regions and the ungated branch are balanced again on
+  # those parasitics, which read every branch of T9 within 10 to 25 ps of
+  # the routed figures and in the same order: chain buffers come off a
+  # branch that stands late and go on one that stands early. The trial
+  # route is then dropped, and the stage goes on with placement
+  # parasitics; the global-route stage routes afresh. (Balanced inside the
+  # global-route stage instead, run T10's first attempt stopped in the
+  # stage's repair_timing with EST-0104, inconsistent parasitics state.)
+  # In trial X5 (run T9's placement) this brought every register of the top
+  # within 486 to 568 ps and the worst hold from -55 ps to -16 ps before
+  # repair.
+  source $::env(PROJECT_DIR)/flow/fpe_top/grt_settings.tcl
+  pin_access
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
   set pin_sum 0.0
   foreach port {0 1 2 3} {
     set pin_sum [expr { $pin_sum + [get_property [get_pins u_port$port/core_clk] arrival_max_rise] }]
   }
   set target [expr { $pin_sum / 4 + $::env(PORT_CORE_LATENCY) }]
   puts [format "balance (routed): partition pins at %.1f ps on average, target %.1f ps" [expr { $pin_sum / 4 }] $target]
-  global_route -start_incremental
+  set plan {}
   dict for {name pins} $branches {
     set head [$block findInst $name]
     set before [middle_late $pins]
@@ -208,6 +227,13 @@ if { $::balance_stage eq "subtrees" } {
     if { $change < 1 - [llength $chain] } {
       set change [expr { min(0, 1 - [llength $chain]) }]
     }
+    lappend plan $name $head $chain $change
+    puts [format "balance (routed): %s, %d registers, %.1f to %.1f ps, centred on %.1f ps, chain of %d, %+d delay buffers" \
+      $name [llength $pins] [tcl::mathfunc::min {*}[lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]] \
+      [tcl::mathfunc::max {*}[lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]] \
+      $before [llength $chain] $change]
+  }
+  foreach {name head chain change} $plan {
     if { $change < 0 } {
       foreach buffer [lrange $chain 0 [expr { -$change - 1 }]] {
         set out [[$buffer findITerm Y] getNet]
@@ -226,20 +252,8 @@ if { $::balance_stage eq "subtrees" } {
         delay_step $head $i routed_delay
       }
     }
-    puts [format "balance (routed): %s, %d registers, centred on %.1f ps, chain of %d, %+d delay buffers" \
-      $name [llength $pins] $before [llength $chain] $change]
   }
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  foreach port {0 1 2 3} {
-    puts [format "balance (routed): partition %d pin at %.1f ps" $port [get_property [get_pins u_port$port/core_clk] arrival_max_rise]]
-  }
-  dict for {name pins} $branches {
-    set arrivals [lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]
-    puts [format "balance (routed): %s now %.1f to %.1f ps, centred on %.1f ps" $name \
-      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [middle_late $pins]]
-  }
+  estimate_parasitics -placement
 } else {
   set pin_sum 0.0
   foreach port {0 1 2 3} {
@@ -255,6 +269,6 @@ if { $::balance_stage eq "subtrees" } {
       $name [llength $pins] $before $added $late]
   }
 }
-if { $::balance_stage ne "routed" } {
+if { $::balance_stage ne "report" } {
   detailed_placement
 }

@@ -206,6 +206,10 @@ detailed_placement
 set ::balance_stage branches
 source $::env(PROJECT_DIR)/flow/fpe_top/balance.tcl
 
+# the same again on the parasitics of a trial global route
+set ::balance_stage routed
+source $::env(PROJECT_DIR)/flow/fpe_top/balance.tcl
+
 # port budgets from the built tree, then repair
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)

@@ -1,35 +1,12 @@
 # before the top's global route
 #
-# Every east-west wire of the top runs in the 16 um strip between the
-# partitions and the SRAM row, or over the SRAMs: the partitions take M1 to
-# M6 and leave only M7, which runs north-south. Run T5 ended its first
-# global route with 31 overflowing edges, all horizontal (M2 5, M4 15, M6
-# 11), after 4,035 s, and then stopped in the incremental route after
-# repair (GRT-0232). Three things follow from its log.
+# Run T5 stopped in the stage's incremental route after repair (GRT-0232)
+# and spent most of its 4,035 s of global route in rounds that each dropped
+# the non-default rule of one clock net. Four things follow from its log.
 
-# 1. Clock nets without the tree's non-default rule
-# After each round of 15 congestion iterations with overflow left, the router
-# dropped the double-spacing rule of one clock net and began the next round:
-# eleven rounds (clknet_0_*, the regional gates' outputs, delaynet_*), most of
-# the 4,035 s. The rule is dropped here from every clock net at once, so that
-# the strip's capacity is known from the first round.
-set ndr_nets 0
-foreach net [[ord::get_db_block] getNets] {
-  if { [$net getNonDefaultRule] != "NULL" } {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
-  }
-}
-puts "pre_global_route: non-default rule taken off $ndr_nets nets"
-
-# 2. More of M4 and M6 for global route
-# The platform derates every layer by 0.25 at the floorplan, which the placer
-# also reads. The overflow is on the horizontal layers, where the top's wires
-# are long straight buses between registers in the strip with few pin
-# accesses, so M4 and M6 are derated by 0.15 for global route only. M2 keeps
-# 0.25 for pin access.
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M6 0.15
+# 1. and 2. Clock nets without the tree's non-default rule, and more of M4
+# and M6 for global route
+source $::env(PROJECT_DIR)/flow/fpe_top/grt_settings.tcl
 
 # 3. The stage's incremental routes may leave overflow too
 # The stock stage gives -allow_congestion only to its first route; its
@@ -66,13 +43,10 @@ if { [info procs ::fpe_repair_timing_stock] == "" } {
       uplevel 1 [list ::fpe_repair_timing_stock {*}$args]
       return
     }
-    # 5. The regions balanced again on global-route parasitics
-    # The tree stage balances with an estimate of the clock wires that read
-    # run T9's context regions up to 150 ps early (flow/fpe_top/balance.tcl).
-    # The stage's design repair has run and global route is up to date here.
-    if { ![info exists ::fpe_balanced_routed] } {
-      set ::fpe_balanced_routed 1
-      set ::balance_stage routed
+    # the branches as this route reads them, once (flow/fpe_top/balance.tcl)
+    if { ![info exists ::fpe_branches_reported] } {
+      set ::fpe_branches_reported 1
+      set ::balance_stage report
       source $::env(PROJECT_DIR)/flow/fpe_top/balance.tcl
     }
     uplevel 1 [list ::fpe_repair_timing_stock -setup {*}$args]

@@ -94,7 +94,7 @@ $(TOP_STAMPS)/place-$(TOP_PLACE_HASH): | $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN
 	touch $@
 
 # legalization, clock tree and its repair, routing, fill and GDS
-TOP_CTS_INPUTS := flow/fpe_top/pre_cts.tcl flow/fpe_top/post_cts.tcl flow/fpe_top/trunk.tcl flow/fpe_top/balance.tcl \
+TOP_CTS_INPUTS := flow/fpe_top/pre_cts.tcl flow/fpe_top/post_cts.tcl flow/fpe_top/trunk.tcl flow/fpe_top/balance.tcl flow/fpe_top/grt_settings.tcl \
   flow/scripts/cts_prepare.tcl flow/scripts/test_trees.tcl
 TOP_CTS_HASH := $(call content_hash,$(TOP_PLACE_HASH),$(TOP_CTS_INPUTS))
 TOP_ROUTE_HASH := $(call content_hash,$(TOP_CTS_HASH),flow/fpe_top/pre_global_route.tcl flow/scripts/hold_fix.tcl flow/scripts/post_detail_route.tcl flow/scripts/eco.tcl)
