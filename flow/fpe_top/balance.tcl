@@ -187,7 +187,9 @@ if { $::balance_stage eq "subtrees" } {
   # repair.
   source $::env(PROJECT_DIR)/flow/fpe_top/grt_settings.tcl
   pin_access
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  # the arguments of GLOBAL_ROUTE_ARGS (flow/fpe_top/config.mk), which the
+  # flow clears in the tree stage
+  global_route -congestion_iterations 15 -allow_congestion
   estimate_parasitics -global_routing
   set pin_sum 0.0
   foreach port {0 1 2 3} {
