@@ -90,6 +90,12 @@ register hangs on the tree builder's subtree of ungated registers, about 40
 ps ahead of the latency that the port budget counts from; balancing that
 subtree, as the top does, would widen the window in the next partition run.
 
+Run T10, the top on R5's views with the trunk and balance reworked after
+T9 (runs/top_route_t10.rst), was in detailed route when this was written:
+through global route it met setup (+0.98 ps) with 850 hold endpoints to
+repair (T9: 1,567) and its partition pins at 212 to 236 ps with
+global-route parasitics. The paragraph below is T9's.
+
 The top has the project's own trunk and spine (flow/fpe_top/trunk.tcl):
 a trunk buffer under the SRAM row, a centre buffer and repeated spine arms
 feeding the ten regional gates, an ungated branch of its own, and the tree
@@ -109,7 +115,8 @@ arrival and are timed in function mode.
 The mutant check of the top stays open as a tool item: three of its six
 survivors only hold a clock gate open, which the check's proof would set
 aside, but that proof is cut at 20 s of CPU on a design of this size
-whatever the patience. The bench may not reach inside the design, so no
+whatever the patience (tried again with `--only mutants` on the current
+design: the same 24 of 30, no mutant proved equivalent). The bench may not reach inside the design, so no
 bench test can see them; a differential run of the bench against
 hand-mutated copies (not committed) stands in and gave no mismatch. Every
 open item stands in signoff/pending with its figure.
