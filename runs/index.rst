@@ -241,6 +241,16 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - 0 (deck and router)
      - 9,381
      - `port_route_r5`_
+   * - T10
+     - fpe_top
+     - GDS and full sign-off, on R5; trunk and balance reworked
+     - -45.9 (sign-off, 121 endpoints)
+     - -1,306
+     - met at every corner (flat: +1.8 FF)
+     - 0
+     - 0 (deck and router)
+     - 6,974
+     - `top_route_t10`_
 
 .. _port_place_1: port_place_1.rst
 .. _port_place_2: port_place_2.rst
@@ -261,3 +271,4 @@ otherwise. Area is standard-cell area without fill, taps or macros.
 .. _top_trunk_t8: top_trunk_t8.rst
 .. _top_route_t9: top_route_t9.rst
 .. _port_route_r5: port_route_r5.rst
+.. _top_route_t10: top_route_t10.rst

@@ -20,10 +20,11 @@ is signed off, redid it from the clock tree on the same placement):
 
 The partition is signed off: run R5 is SIGNOFF PASS, with every check of
 `signoff run` passed and its figures recorded in runs/signoff.csv. The
-design as a whole is not signed off. The top (run T9, on R4's views) is routed to GDS with the project's
-own clock trunk and run through `signoff run`; it misses setup by 37.3 ps
-on 25 endpoints, hold by up to 17.7 ps on 13, the slew limit on 211 pins,
-and the trunk's pin and skew targets. See Status.
+design as a whole is not signed off. The top (run T10, on R5's views) is
+routed to GDS with the project's own clock trunk and run through `signoff
+run`: it meets hold everywhere and the trunk's pin and skew targets, and
+misses setup by 45.9 ps on 121 endpoints, the slew limit on 214 pins and
+the clock slew limit on 3. See Status.
 
 ## Documents
 
@@ -38,34 +39,34 @@ and the trunk's pin and skew targets. See Status.
 
 Figures name the run that made them (runs/index.rst). Slack is at the slow
 corner, hold at the fast corner, both from `signoff run` on the routed
-level unless marked otherwise. R4 is the current partition, T9 the top on
-R4's views.
+level unless marked otherwise. R5 is the current partition, T10 the top on
+R5's views.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
 | core clock, partition | 1.000 GHz | setup met at every corner (SS +0.45 ps, on cfg_enable to enable_core) | R5 |
-| core clock, top | 1.000 GHz | setup -37.3 ps on 25 endpoints (context region 3 into the key store's SRAM inputs); flat timing the same | T9 |
-| mac_clk | 212.5 MHz +100 ppm | met at both levels | R5, T9 |
-| ring_clk | 100 MHz | met | T9 |
-| hold | no violation | partition: met (FF +3.6 ps, SS +36.4 ps); top: FF -17.7 ps (13 endpoints), SS -8.2 ps (4); shift mode as function mode; flat: func fast -17.7 ps (14), func slow -8.2 ps (4), shift met (+10.6 ps fast) | R5, T9 |
-| throughput per port | 13.598 Gb/s or more | 13.604 Gb/s (lowest port) | B1, R4 |
+| core clock, top | 1.000 GHz | setup -45.9 ps on 121 endpoints (SRAM write data, the key broadcast, leaf gate enables); flat timing the same | T10 |
+| mac_clk | 212.5 MHz +100 ppm | met at both levels | R5, T10 |
+| ring_clk | 100 MHz | met | T10 |
+| hold | no violation | partition: met (FF +3.6 ps, SS +36.4 ps); top: met at every corner and mode; flat: func fast +1.8 ps, func slow +25.0 ps, shift +9.3 ps fast | R5, T10 |
+| throughput per port | 13.598 Gb/s or more | 13.604 Gb/s (lowest port) | B1, R5 |
 | lookup, request to last beat | 10 core cycles or less | 8 cycles, assertion in `fpe_ctx_pipe` | B1 |
 | partition cells (estimate) | about 27,000 | 46,172 logic cells at synthesis (S = 2); 56,834 placed | R5 |
-| top's own cells (estimate) | about 15,000 | 31,895 logic cells at synthesis; 46,484 placed | T9 |
-| utilization | 52% at floorplan | partition 52%, top 51.7% at floorplan; 61.4% and 55.0% final | R4, T9 |
-| die | about 1.2 times as wide as tall | 358.1 x 299.2 um (1.20), 107,138 um2 | T9 |
-| channels between partitions | 12 um or less | 8.0 um | T9 |
-| SLVT share | 35% or less | partition 3.8%, top 4.0% | R4, T9 |
+| top's own cells (estimate) | about 15,000 | 31,895 logic cells at synthesis | T10 |
+| utilization | 52% at floorplan | partition 52%, top 51.7% at floorplan; partition 60.9% final | R5, T10 |
+| die | about 1.2 times as wide as tall | 358.1 x 299.2 um (1.20), 107,138 um2 | T10 |
+| channels between partitions | 12 um or less | 7.99 to 8.04 um | T10 |
+| SLVT share | 35% or less | partition 3.8%, top 4.2% | R5, T10 |
 | core_clk inside the partition | 350 ps or less, skew 80 ps or less | 257.7 to 307.4 ps pin to register at SS, skew 49.7 ps (trunk report, partition part) | R5 |
-| mac_clk | 350 ps or less, skew 80 ps or less | 250.8 ps port to register, skew 20.2 ps | T9, R4 |
-| core_clk to partition pin | 250 ps or less | 201.5, 252.4, 251.6 and 263.9 ps: three missed by 2 to 14 ps | T9 |
-| block-wide skew, gated share | 100 ps, 95% | skew 236.5 ps slow, 193.5 ps fast: missed; 99.3% behind a regional gate | T9 |
-| SRAM clock ahead of its registers | about 50 ps (R8) | 52 to 70 ps ahead of the earliest input register at the tree step; 33.5 to 120.2 ps ahead of the mean (slow, routed) | T9 |
-| gate enables | setup and hold met, no exception | regional and partition gates met; the top's 275 leaf gates miss setup by 18.2 ps | T9 |
-| routing layers | M1-M6 partition, M1-M7 top | no signal above M6 or M7 | R4, T9 |
-| static IR drop | 0.5% partition, 1.5% top | partition 0.389%, top 0.713% | R4, T9 |
-| power | none stated | partition 18.34 mW, top 134.4 mW at TT on the workload | R4, T9 |
-| DRC, LVS | clean | 0 judged markers at both levels (the top's deck on 216 of 1,080 windows); LVS by trace passes (the kit has no deck) | R4, T9 |
+| mac_clk | 350 ps or less, skew 80 ps or less | 250.7 ps port to register, skew 19.4 ps | T10, R5 |
+| core_clk to partition pin | 250 ps or less | 220.7, 214.3, 206.8 and 209.2 ps: met | T10 |
+| block-wide skew, gated share | 100 ps, 95% | skew 79.8 ps slow, 85.2 ps fast: met; 99.2% behind a regional gate | T10 |
+| SRAM clock ahead of its registers | about 50 ps (R8) | 51 to 68 ps ahead of the earliest input register at the tree step | T10 |
+| gate enables | setup and hold met, no exception | regional and partition gates met; the top's 282 leaf gates miss setup by 9.9 ps | T10 |
+| routing layers | M1-M6 partition, M1-M7 top | no signal above M6 or M7 | R5, T10 |
+| static IR drop | 0.5% partition, 1.5% top | partition 0.389%, top 0.713% | R5, T10 |
+| power | none stated | partition 18.34 mW, top 134.4 mW at TT on the workload | R5, T10 |
+| DRC, LVS | clean | 0 markers at both levels (258 rules); LVS by trace passes at both levels (the kit has no deck) | R5, T10 |
 
 The sizing parameter S (round units of the XTS engine, `ROUND_UNITS`) is
 2, the setting nearest the partition estimate. The true sizes are above.
@@ -77,8 +78,8 @@ an RTL change needs a reason from a report, a review finding or a failing
 test. The RTL is unchanged since the first layout pass.
 
 Both levels have been routed, streamed to GDS and run through `signoff
-run` with every check: the partition in R5 (signed off) and the top in T9,
-on the views of R4, the partition run before R5.
+run` with every check: the partition in R5 (signed off) and the top in
+T10, on R5's views.
 
 The partition is signed off (run R5, SIGNOFF PASS, 26 checks). R5 redid
 R4 from the clock tree: the tree step repairs the nets behind the test
@@ -90,27 +91,30 @@ register hangs on the tree builder's subtree of ungated registers, about 40
 ps ahead of the latency that the port budget counts from; balancing that
 subtree, as the top does, would widen the window in the next partition run.
 
-Run T10, the top on R5's views with the trunk and balance reworked after
-T9 (runs/top_route_t10.rst), was in detailed route when this was written:
-through global route it met setup (+0.98 ps) with 850 hold endpoints to
-repair (T9: 1,567) and its partition pins at 212 to 236 ps with
-global-route parasitics. The paragraph below is T9's.
+The top (run T10, on R5's views; runs/top_route_t10.rst) has the
+project's own trunk and spine (flow/fpe_top/trunk.tcl): a trunk buffer
+under the SRAM row, a centre buffer, and on each side a repeater and an arm
+buffer midway between that side's two partition gates, all SLVT, feeding
+the ten regional gates (ICGx5, SLVT); an ungated branch of its own; and the
+tree builder confined to the nets below the gates. Leaf clock-gate groups
+that straddle an SRAM are split (flow/fpe_top/pre_cts.tcl). The regions and
+the ungated branch are brought to the partitions' latency by chains of
+delay buffers, first on the tree stage's wire estimate and then again on a
+trial global route (flow/fpe_top/balance.tcl). The trunk's targets are met:
+the partition pins at 206.8 to 220.7 ps (budget 250) and the block-wide
+skew at 79.8 ps slow and 85.2 ps fast (target 100; T9 236.5). Hold is met
+at every mode and corner, at the top and flat.
 
-The top has the project's own trunk and spine (flow/fpe_top/trunk.tcl):
-a trunk buffer under the SRAM row, a centre buffer and repeated spine arms
-feeding the ten regional gates, an ungated branch of its own, and the tree
-builder confined to the nets below the gates. The regions and the ungated
-branch are brought to the partitions' latency by chains of delay buffers
-(flow/fpe_top/balance.tcl). In T9 three partition pins arrive 2 to 14 ps
-late and the fourth, whose gate hung on the centre buffer, 50 ps early
-(fixed, by name, for the next run); the top's context regions came out 40
-to 60 ps later than balanced with the tree step's wire estimate, and the
-block-wide skew is 236.5 ps against 100 (T7, with the stock tree: 178.5).
-Setup misses by 37.3 ps into the key store's SRAM inputs, hold by up to
-17.7 ps on 13 endpoints, and 211 pins break the slew limit (the global-route
-stage now repairs slew after its hold buffers). Shift-mode hold, which
-missed by 516 ps in T7, passes: the scan ports count from the mean clock
-arrival and are timed in function mode.
+The top is SIGNOFF OPEN after its stale `levels` row was removed: setup
+misses by 45.9 ps on 121 endpoints (SRAM write data behind their 55 to 68
+ps clock lead, the key broadcast into `rsp_key`, the top's leaf gate
+enables and two wait registers of context 3), 214 pins break the slew
+limit at SS (the key broadcast's long nets in the strip above the
+partitions), and 3 clock pins read 65.5 ps of slew at TT against 60. Global
+route read the same netlist at +0.98 ps: these nets came out slower routed
+than in its estimate, so the next step is a slew and setup repair in the
+ECO on the routed wires. Shift mode passes; the scan ports count from the
+mean clock arrival and are timed in function mode.
 
 The mutant check of the top stays open as a tool item: three of its six
 survivors only hold a clock gate open, which the check's proof would set
