@@ -105,8 +105,9 @@ the partition pins at 206.8 to 220.7 ps (budget 250) and the block-wide
 skew at 79.8 ps slow and 85.2 ps fast (target 100; T9 236.5). Hold is met
 at every mode and corner, at the top and flat.
 
-The top is SIGNOFF OPEN after its stale `levels` row was removed: setup
-misses by 45.9 ps on 121 endpoints (SRAM write data behind their 55 to 68
+The top's sign-off run ended SIGNOFF FAIL only on the stale pending row of
+`levels` (the partition now passes; the row is removed, and `--only levels`
+then passed), with these items open: setup misses by 45.9 ps on 121 endpoints (SRAM write data behind their 55 to 68
 ps clock lead, the key broadcast into `rsp_key`, the top's leaf gate
 enables and two wait registers of context 3), 214 pins break the slew
 limit at SS (the key broadcast's long nets in the strip above the
@@ -156,6 +157,7 @@ in about 25 minutes from a clean clone with an empty HOME. Further targets:
 | `make check-floorplan`, `make check-floorplan-top` | placed design held to the floorplan targets |
 | `make picture-top`, `make picture-final` | layout pictures, drawn by flow/scripts/layout_picture.py |
 
-`make signoff` has not yet been run whole, so no time for it is known. R4 ran through the partition's
-make targets; T9 was run by script with the top's steps, since the partition's route stage changed after
-R4 (its ECO margin), and the own checks on R4 and T9 were run with the commands of signoff.mk and checks.mk.
+`make signoff` has not yet been run whole, so no time for it is known. R5 ran through `make
+port-final` and T10 through `make top-final`; each level's `signoff run` was started by hand with the
+command of signoff.mk, the top's own checks with `make -k -j2 trunk-report flat-timing targets-top
+scan-shift-top-final`, and the partition's with the commands of signoff.mk and checks.mk.
