@@ -242,10 +242,12 @@ keeps about 1000 - 550 + 200 = 650 ps less setup and uncertainty, about
 The trunk and spine are built by the flow before the tree builder runs. A
 trunk buffer stands under the SRAM row below the ``core_clk`` pin and
 drives a centre buffer on the spine, 3 um above the partitions. The centre
-buffer drives three spine buffers. The west and east ones stand at the mean
-position of the four gates on their side (partition and context gates of
-ports 0 and 1, and of ports 2 and 3), and the centre one drives the ring and
-key store gates and the ungated branch's own buffer. The tree builder then
+buffer drives three spine buffers. The west and east ones each stand
+midway between the two partition gates of their side, behind a repeater
+halfway out, and drive those gates and the two context gates of their side;
+the centre one drives the ring and key store gates and the ungated
+branch's own buffer. The trunk buffers and the ten regional gates are SLVT,
+and every regional gate is an ICGx5. The tree builder then
 builds only the nets below the gates, the ungated branch and ``ring_clk``,
 so that it leaves the trunk alone.
 
@@ -262,20 +264,22 @@ partition's own latencies from its pin. The chains stand above the gates,
 so they also delay each gate's enable check, which has several hundred ps
 to spare.
 
-On the placed database of run T7 with placement estimates (run X2 of the
-tree stage), the partition pins lie at 224 to 229 ps, the top's registers
-at 483 to 554 ps and the partitions' registers at 489 to 539 ps, a
-block-wide skew of 71 ps at the slow corner. Routed (run T9), the top's
-trees came out later than that estimate by more than the trunk did: three
-partition pins arrived at 252 to 264 ps, and the block-wide skew was
-236.5 ps, so the balance at the tree step still needs a wire estimate
-nearer the routed one.
+The tree stage's wire estimate (M5) read the routed trees of run T9 42 to
+150 ps early in the context regions, so the tree stage then global-routes
+the design once and balances the regions and the ungated branch again on
+those parasitics, taking chain buffers off or putting them on, and drops
+that trial route. Routed (run T10), the partition pins arrive at 206.8 to
+220.7 ps and the block-wide skew is 79.8 ps at the slow corner and 85.2 ps
+at the fast one (T9: 252 to 264 ps at three pins, 236.5 ps).
 
 Below the regional gates, synthesis gates every group of eight or more
 registers that share an enable. Each such gate is split into copies of at
 most 24 registers, placed at the centroid of their registers, so that a
 gate is clocked one buffer stage ahead of its registers and not ahead of a
-whole subtree.
+whole subtree. At the top, a group whose registers' bounding box centre
+falls on an SRAM is split at the widest gap between its registers, since
+the tree builder moves each gate to that centre, and every copy stands at
+the register nearest its group's centroid.
 
 The gate conditions are in *Interface of suwon-fpe*, section Port enable,
 and follow these rules. A partition's gate is open while its port is
