@@ -49,7 +49,7 @@ TOP_PORT_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   'DONT_USE_CELLS=$(PORT_DONT_USE)'
 $(TOP_STAMPS)/views-$(TOP_VIEWS_HASH): | $(PORT_STAMPS)/$(PORT_VIEW_STAMP)
 	rm -f $(TOP_STAMPS)/views-* $(TOP_STAMPS)/floorplan-* $(TOP_STAMPS)/place-* $(TOP_STAMPS)/cts-* \
-	  $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
+	  $(TOP_STAMPS)/grt-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
 	mkdir -p $(TOP_VIEWS) $(TOP_STAMPS)
 ifeq ($(PORT_VIEW_STAGE),cts)
 	rm -rf $(TOP_PORT_WORK)
@@ -78,18 +78,18 @@ endif
 $(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH): | $(TOP_STAMPS)/views-$(TOP_VIEWS_HASH)
 	mkdir -p $(TOP_STAMPS)
 	rm -f $(TOP_STAMPS)/synth-* $(TOP_STAMPS)/floorplan-* $(TOP_STAMPS)/place-* $(TOP_STAMPS)/cts-* \
-	  $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
+	  $(TOP_STAMPS)/grt-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
 $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH): | $(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH) $(TOP_STAMPS)/views-$(TOP_VIEWS_HASH)
-	rm -f $(TOP_STAMPS)/floorplan-* $(TOP_STAMPS)/place-* $(TOP_STAMPS)/cts-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
+	rm -f $(TOP_STAMPS)/floorplan-* $(TOP_STAMPS)/place-* $(TOP_STAMPS)/cts-* $(TOP_STAMPS)/grt-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
 	$(TOP_ORFS) do-floorplan
 	touch $@
 
 # through global placement
 $(TOP_STAMPS)/place-$(TOP_PLACE_HASH): | $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH)
-	rm -f $(TOP_STAMPS)/place-* $(TOP_STAMPS)/cts-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
+	rm -f $(TOP_STAMPS)/place-* $(TOP_STAMPS)/cts-* $(TOP_STAMPS)/grt-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
@@ -97,21 +97,33 @@ $(TOP_STAMPS)/place-$(TOP_PLACE_HASH): | $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN
 TOP_CTS_INPUTS := flow/fpe_top/pre_cts.tcl flow/fpe_top/post_cts.tcl flow/fpe_top/trunk.tcl flow/fpe_top/balance.tcl flow/fpe_top/grt_settings.tcl \
   flow/scripts/cts_prepare.tcl flow/scripts/test_trees.tcl
 TOP_CTS_HASH := $(call content_hash,$(TOP_PLACE_HASH),$(TOP_CTS_INPUTS))
-TOP_ROUTE_HASH := $(call content_hash,$(TOP_CTS_HASH),flow/fpe_top/pre_global_route.tcl flow/scripts/hold_fix.tcl flow/scripts/post_detail_route.tcl flow/scripts/eco.tcl)
+TOP_GRT_HASH := $(call content_hash,$(TOP_CTS_HASH),flow/fpe_top/pre_global_route.tcl flow/fpe_top/grt_settings.tcl flow/scripts/hold_fix.tcl)
+TOP_ROUTE_HASH := $(call content_hash,$(TOP_GRT_HASH),flow/fpe_top/post_detail_route.tcl flow/fpe_top/eco.tcl)
 TOP_FINAL_HASH := $(call content_hash,$(TOP_ROUTE_HASH),flow/fpe_top/pre_final_report.tcl)
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-grt top-route top-final
 top-cts: $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
+top-grt: $(TOP_STAMPS)/grt-$(TOP_GRT_HASH)
 top-route: $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
 top-final: $(TOP_STAMPS)/final-$(TOP_FINAL_HASH)
 
 $(TOP_STAMPS)/cts-$(TOP_CTS_HASH): | $(TOP_STAMPS)/place-$(TOP_PLACE_HASH)
-	rm -f $(TOP_STAMPS)/cts-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
+	rm -f $(TOP_STAMPS)/cts-* $(TOP_STAMPS)/grt-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
 	touch $@
 
-$(TOP_STAMPS)/route-$(TOP_ROUTE_HASH): | $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
+# global route with its repair
+$(TOP_STAMPS)/grt-$(TOP_GRT_HASH): | $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
+	rm -f $(TOP_STAMPS)/grt-* $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
+	$(TOP_ORFS) do-5_1_grt
+	touch $@
+
+# detailed route, the top's ECO in the router's session
+# (flow/fpe_top/post_detail_route.tcl, flow/fpe_top/eco.tcl), fill
+$(TOP_STAMPS)/route-$(TOP_ROUTE_HASH): | $(TOP_STAMPS)/grt-$(TOP_GRT_HASH)
 	rm -f $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
-	$(TOP_ORFS) do-route
+	$(TOP_ORFS) POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/fpe_top/post_detail_route.tcl \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -q '^eco done' $(TOP_WORK)/logs/asap7/fpe_top/base/5_2_route.log
 	touch $@
 
 $(TOP_STAMPS)/final-$(TOP_FINAL_HASH): | $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
