@@ -362,6 +362,15 @@ on the SRAM's inputs.
 the scan pins are on the north edge. Partitions route on M1 to M6 and the
 top on M1 to M7. M8 and M9 carry only power.
 
+The long nets in the strip, the key broadcast to the partitions above all,
+come out slower routed than in the global route's estimate, which has no
+coupling to the dense wires around them (run T10: setup -45.9 ps and 214
+pins over the slew limit after detailed route, where global route had read
++0.98 ps). The top therefore closes setup, slew and clock slew after
+detailed route, on the extracted wires, in the detailed router's session,
+in rounds until the extraction is clean: in run T11, two rounds left setup
+at +8.1 ps with no slew miss.
+
 Power grid
 ----------
 

@@ -251,6 +251,16 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - 0 (deck and router)
      - 6,974
      - `top_route_t10`_
+   * - T11
+     - fpe_top
+     - GDS and full sign-off, on R5; T10's global route, detailed route with the top's setup, slew and clock-slew ECO (two rounds)
+     - +8.1 (sign-off)
+     - 0
+     - met at every corner (flat: +1.7 FF)
+     - 0
+     - 0 (deck and router)
+     - 7,001
+     - `top_route_t11`_
 
 .. _port_place_1: port_place_1.rst
 .. _port_place_2: port_place_2.rst
@@ -272,3 +282,4 @@ otherwise. Area is standard-cell area without fill, taps or macros.
 .. _top_route_t9: top_route_t9.rst
 .. _port_route_r5: port_route_r5.rst
 .. _top_route_t10: top_route_t10.rst
+.. _top_route_t11: top_route_t11.rst

@@ -20,11 +20,13 @@ is signed off, redid it from the clock tree on the same placement):
 
 The partition is signed off: run R5 is SIGNOFF PASS, with every check of
 `signoff run` passed and its figures recorded in runs/signoff.csv. The
-design as a whole is not signed off. The top (run T10, on R5's views) is
-routed to GDS with the project's own clock trunk and run through `signoff
-run`: it meets hold everywhere and the trunk's pin and skew targets, and
-misses setup by 45.9 ps on 121 endpoints, the slew limit on 214 pins and
-the clock slew limit on 3. See Status.
+design as a whole is not signed off. The top (run T11, on R5's views) is
+routed to GDS with the project's own clock trunk and passes every check of
+`signoff run` but one, the mutant check, which stays open on a fault of the
+check itself (its proof is cut at 20 s of CPU at this size; see Status):
+setup +8.1 ps at SS, hold met at every corner and mode, no slew, clock slew
+or DRC miss, the trunk's targets met. Its figures are recorded in
+runs/signoff.csv.
 
 ## Documents
 
@@ -39,16 +41,16 @@ the clock slew limit on 3. See Status.
 
 Figures name the run that made them (runs/index.rst). Slack is at the slow
 corner, hold at the fast corner, both from `signoff run` on the routed
-level unless marked otherwise. R5 is the current partition, T10 the top on
+level unless marked otherwise. R5 is the current partition, T11 the top on
 R5's views.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
 | core clock, partition | 1.000 GHz | setup met at every corner (SS +0.45 ps, on cfg_enable to enable_core) | R5 |
-| core clock, top | 1.000 GHz | setup -45.9 ps on 121 endpoints (SRAM write data, the key broadcast, leaf gate enables); flat timing the same | T10 |
-| mac_clk | 212.5 MHz +100 ppm | met at both levels | R5, T10 |
-| ring_clk | 100 MHz | met | T10 |
-| hold | no violation | partition: met (FF +3.6 ps, SS +36.4 ps); top: met at every corner and mode; flat: func fast +1.8 ps, func slow +25.0 ps, shift +9.3 ps fast | R5, T10 |
+| core clock, top | 1.000 GHz | setup met at every corner (SS +8.1 ps); flat timing +7.9 ps | T11 |
+| mac_clk | 212.5 MHz +100 ppm | met at both levels | R5, T11 |
+| ring_clk | 100 MHz | met | T11 |
+| hold | no violation | partition: met (FF +3.6 ps, SS +36.4 ps); top: met at every corner and mode (FF +10.8 ps, SS +35.1 ps, TT +19.9 ps); flat: func fast +1.7 ps, func slow +25.0 ps, shift +14.0 ps fast | R5, T11 |
 | throughput per port | 13.598 Gb/s or more | 13.604 Gb/s (lowest port) | B1, R5 |
 | lookup, request to last beat | 10 core cycles or less | 8 cycles, assertion in `fpe_ctx_pipe` | B1 |
 | partition cells (estimate) | about 27,000 | 46,172 logic cells at synthesis (S = 2); 56,834 placed | R5 |
@@ -58,15 +60,15 @@ R5's views.
 | channels between partitions | 12 um or less | 7.99 to 8.04 um | T10 |
 | SLVT share | 35% or less | partition 3.8%, top 4.2% | R5, T10 |
 | core_clk inside the partition | 350 ps or less, skew 80 ps or less | 257.7 to 307.4 ps pin to register at SS, skew 49.7 ps (trunk report, partition part) | R5 |
-| mac_clk | 350 ps or less, skew 80 ps or less | 250.7 ps port to register, skew 19.4 ps | T10, R5 |
-| core_clk to partition pin | 250 ps or less | 220.7, 214.3, 206.8 and 209.2 ps: met | T10 |
-| block-wide skew, gated share | 100 ps, 95% | skew 79.8 ps slow, 85.2 ps fast: met; 99.2% behind a regional gate | T10 |
-| SRAM clock ahead of its registers | about 50 ps (R8) | 51 to 68 ps ahead of the earliest input register at the tree step | T10 |
-| gate enables | setup and hold met, no exception | regional and partition gates met; the top's 282 leaf gates miss setup by 9.9 ps | T10 |
-| routing layers | M1-M6 partition, M1-M7 top | no signal above M6 or M7 | R5, T10 |
-| static IR drop | 0.5% partition, 1.5% top | partition 0.389%, top 0.713% | R5, T10 |
-| power | none stated | partition 18.34 mW, top 134.4 mW at TT on the workload | R5, T10 |
-| DRC, LVS | clean | 0 markers at both levels (258 rules); LVS by trace passes at both levels (the kit has no deck) | R5, T10 |
+| mac_clk | 350 ps or less, skew 80 ps or less | 250.7 ps port to register, skew 19.4 ps | T11, R5 |
+| core_clk to partition pin | 250 ps or less | 220.5, 214.0, 208.5 and 210.9 ps: met | T11 |
+| block-wide skew, gated share | 100 ps, 95% | skew 83.1 ps slow, 84.4 ps fast: met; 99.2% behind a regional gate | T11 |
+| SRAM clock ahead of its registers | about 50 ps (R8) | 51 to 68 ps ahead of the earliest input register at the tree step (T10's tree, which T11 keeps) | T10 |
+| gate enables | setup and hold met, no exception | met: partition gates +7.7 ps, regional gates +352.8 ps, the top's 282 leaf gates +25.1 ps setup at the slow corner | T11 |
+| routing layers | M1-M6 partition, M1-M7 top | no signal above M6 or M7 | R5, T11 |
+| static IR drop | 0.5% partition, 1.5% top | partition 0.389%, top 0.713% | R5, T11 |
+| power | none stated | partition 18.34 mW, top 134.5 mW at TT on the workload | R5, T11 |
+| DRC, LVS | clean | 0 markers at both levels (258 rules); LVS by trace passes at both levels (the kit has no deck) | R5, T11 |
 
 The sizing parameter S (round units of the XTS engine, `ROUND_UNITS`) is
 2, the setting nearest the partition estimate. The true sizes are above.
@@ -79,7 +81,7 @@ test. The RTL is unchanged since the first layout pass.
 
 Both levels have been routed, streamed to GDS and run through `signoff
 run` with every check: the partition in R5 (signed off) and the top in
-T10, on R5's views.
+T11, on R5's views.
 
 The partition is signed off (run R5, SIGNOFF PASS, 26 checks). R5 redid
 R4 from the clock tree: the tree step repairs the nets behind the test
@@ -91,7 +93,8 @@ register hangs on the tree builder's subtree of ungated registers, about 40
 ps ahead of the latency that the port budget counts from; balancing that
 subtree, as the top does, would widen the window in the next partition run.
 
-The top (run T10, on R5's views; runs/top_route_t10.rst) has the
+The top (runs T10 and T11, on R5's views; runs/top_route_t10.rst and
+runs/top_route_t11.rst) has the
 project's own trunk and spine (flow/fpe_top/trunk.tcl): a trunk buffer
 under the SRAM row, a centre buffer, and on each side a repeater and an arm
 buffer midway between that side's two partition gates, all SLVT, feeding
@@ -100,27 +103,38 @@ tree builder confined to the nets below the gates. Leaf clock-gate groups
 that straddle an SRAM are split (flow/fpe_top/pre_cts.tcl). The regions and
 the ungated branch are brought to the partitions' latency by chains of
 delay buffers, first on the tree stage's wire estimate and then again on a
-trial global route (flow/fpe_top/balance.tcl). The trunk's targets are met:
-the partition pins at 206.8 to 220.7 ps (budget 250) and the block-wide
-skew at 79.8 ps slow and 85.2 ps fast (target 100; T9 236.5). Hold is met
-at every mode and corner, at the top and flat.
+trial global route (flow/fpe_top/balance.tcl). T11 keeps T10's placement,
+tree and global route and redoes detailed route with the top's own ECO in
+the router's session (flow/fpe_top/eco.tcl): on the extracted wires it
+buffers register clock pins over 55 ps of slew, repairs slew, setup (to 15
+ps) and hold (to 10 ps), legalises the new cells with the rest locked and
+routes the changed nets again, in rounds until the extraction is clean.
+Global route's estimate had read the long nets in the strip above the
+partitions about 45 ps faster than routed (T10: setup -45.9 ps on 121
+endpoints, 214 pins over the slew limit); after two rounds T11 reads setup
++8.1 ps with no slew miss. The trunk's targets are met: the partition pins
+at 208.5 to 220.5 ps (budget 250), the block-wide skew at 83.1 ps slow and
+84.4 ps fast (target 100), and every gate enable, the top's 282 leaf gates
+at +25.1 ps (T10: -9.9). Hold is met at every mode and corner, at the top
+and flat.
 
-The top's sign-off run ended SIGNOFF FAIL only on the stale pending row of
-`levels` (the partition now passes; the row is removed, and `--only levels`
-then passed), with these items open: setup misses by 45.9 ps on 121 endpoints (SRAM write data behind their 55 to 68
-ps clock lead, the key broadcast into `rsp_key`, the top's leaf gate
-enables and two wait registers of context 3), 214 pins break the slew
-limit at SS (the key broadcast's long nets in the strip above the
-partitions), and 3 clock pins read 65.5 ps of slew at TT against 60. Global
-route read the same netlist at +0.98 ps: these nets came out slower routed
-than in its estimate, so the next step is a slew and setup repair in the
-ECO on the routed wires. Shift mode passes; the scan ports count from the
-mean clock arrival and are timed in function mode.
+The top's sign-off run (T11) passes every check but one: SIGNOFF OPEN, 29 passed, with the mutant
+check open as a tool item (below). Setup passes at every corner and mode
+(func SS +8.1 ps on the key store's twk_ram address, TT +238 ps, FF +352
+ps), hold too (FF +10.8 ps, SS +35.1, TT +19.9), no pin over its slew or
+capacitance limit (worst 0.3199 ns at SS against 0.32), clock slew 46.1 ps
+at TT (limit 60), DRC 0 markers (258 rules), LVS by trace, IR drop 0.713%
+(VDD) and 0.676% (VSS), power 134.5 mW.
+Shift mode passes; the scan ports count from the mean clock arrival and
+are timed in function mode. A first run with `--record` wrote the top's
+figures to runs/signoff.csv; it failed only on the pending rows of slack,
+clocks, electrical and record that T11 had made stale, which were then
+removed.
 
 The mutant check of the top stays open as a tool item: three of its six
 survivors only hold a clock gate open, which the check's proof would set
 aside, but that proof is cut at 20 s of CPU on a design of this size
-whatever the patience (tried again with `--only mutants` on the current
+whatever the patience (tried again with `--only mutants` on T10 and on T11's
 design: the same 24 of 30, no mutant proved equivalent). The bench may not reach inside the design, so no
 bench test can see them; a differential run of the bench against
 hand-mutated copies (not committed) stands in and gave no mismatch. Every
@@ -147,7 +161,7 @@ in about 25 minutes from a clean clone with an empty HOME. Further targets:
 | Target | What it does |
 | --- | --- |
 | `make signoff` | both levels to GDS, then `signoff run` on each, the trunk report, flat timing, the target script and scan shift on the final databases; prints the time it took |
-| `make port-final`, `make top-final` | one level to GDS; `port-cts`, `port-route`, `top-cts`, `top-route` stop earlier |
+| `make port-final`, `make top-final` | one level to GDS; `port-cts`, `port-route`, `top-cts`, `top-grt`, `top-route` stop earlier |
 | `make trunk-report` | clock insertion, skew, gating share and gate enables of both levels (tests/trunk_report.tcl, .py) |
 | `make flat-timing` | both netlists linked, each copy with the partition's parasitics, every mode and corner (tests/flat_timing.tcl) |
 | `make targets-port`, `make targets-top` | utilization, aspect, channels, SLVT share and routing layers (tests/targets.tcl) |
