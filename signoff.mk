@@ -1,7 +1,10 @@
 # sign-off of both levels, and the project's own checks beside it
 # 'make signoff' builds both levels to GDS (each stage only where its
 # inputs changed) and then runs every check below, carrying on past a
-# failure so that all of them report; it fails if any of them fails.
+# failure so that all of them report; it fails if any of them fails, or if
+# a level's verdict is other than SIGNOFF PASS: the signoff command ends
+# with status 0 on SIGNOFF OPEN (items open under pending rows), which is
+# not signed off.
 # The signoff command is the machine's; the other checks are tests/.
 SIGNOFF_WORK := $(CURDIR)/build/signoff
 SIGNOFF_LOGS := $(SIGNOFF_WORK)/logs
@@ -15,7 +18,12 @@ signoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory port-final top-final || exit 1; \
 	$(MAKE) -k --no-print-directory $(SIGNOFF_CHECKS); status=$$?; \
-	echo "make signoff: $$(( $$(date +%s) - start )) s, $$( [ $$status -eq 0 ] && echo 'every check passed' || echo 'a check failed')"; \
+	for level in fpe_port fpe_top; do \
+	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$level.log | tail -1); \
+	  echo "make signoff: $$level: $${verdict:-no verdict}"; \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; \
+	done; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, $$( [ $$status -eq 0 ] && echo 'every check passed' || echo 'a check failed or a level is not signed off')"; \
 	exit $$status
 
 # the machine's sign-off, one folder a level

@@ -171,7 +171,12 @@ in about 25 minutes from a clean clone with an empty HOME. Further targets:
 | `make check-floorplan`, `make check-floorplan-top` | placed design held to the floorplan targets |
 | `make picture-top`, `make picture-final` | layout pictures, drawn by flow/scripts/layout_picture.py |
 
-`make signoff` has not yet been run whole, so no time for it is known. R5 ran through `make
-port-final` and T10 through `make top-final`; each level's `signoff run` was started by hand with the
-command of signoff.mk, the top's own checks with `make -k -j2 trunk-report flat-timing targets-top
-scan-shift-top-final`, and the partition's with the commands of signoff.mk and checks.mk.
+`make signoff` ran whole once, on commit 656c8e6 with both levels' stages
+up to date (R5 and T11), in 2,947 s: SIGNOFF PASS for the partition (27
+checks), SIGNOFF OPEN for the top (29 passed, mutants open), and every own
+check passed. It then printed "every check passed", since the signoff
+command ends with status 0 on SIGNOFF OPEN; the target now also reads each
+level's verdict line and fails unless both say SIGNOFF PASS (seen to fail
+on T11's verdict). R5 ran through `make port-final`; T11 through `make
+top-route top-final` on T10's global route, whose new `top-grt` stamp was
+written by hand since the stage's inputs had not changed since T10.
