@@ -10,7 +10,7 @@ CHECKS_STAGES := 3_3_place_gp.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb
 PORT_SCAN_ODB ?= $(call newest_odb,$(CHECKS_PORT_RESULTS),$(CHECKS_STAGES))
 TOP_SCAN_ODB ?= $(call newest_odb,$(CHECKS_TOP_RESULTS),$(CHECKS_STAGES))
 
-.PHONY: scan-shift-port scan-shift-top four-state
+.PHONY: scan-shift-port scan-shift-top four-state gate-mutants
 scan-shift-port: port-place
 	odb=$(PORT_SCAN_ODB); \
 	python3 tests/scan_shift/scan_shift.py --odb "$${odb:-$(CHECKS_PORT_RESULTS)/3_place.odb}" \
@@ -28,3 +28,9 @@ scan-shift-top: top-place
 
 four-state:
 	tests/four_state/run.sh --work $(CHECKS_WORK)/four_state
+
+# The mutant check's proof that a held-open clock gate changes no output is
+# cut short at the top's size, so the bench runs here on the RTL and those
+# mutants side by side, every output compared (tests/gate_mutants).
+gate-mutants:
+	python3 tests/gate_mutants/gate_mutants.py --work $(CHECKS_WORK)/gate_mutants --jobs 4

@@ -134,11 +134,16 @@ removed.
 The mutant check of the top stays open as a tool item: three of its six
 survivors only hold a clock gate open, which the check's proof would set
 aside, but that proof is cut at 20 s of CPU on a design of this size
-whatever the patience (tried again with `--only mutants` on T10 and on T11's
+whatever the patience (tried again with `--only mutants` on T10 and twice on T11's
 design: the same 24 of 30, no mutant proved equivalent). The bench may not reach inside the design, so no
-bench test can see them; a differential run of the bench against
-hand-mutated copies (not committed) stands in and gave no mismatch. Every
-open item stands in signoff/pending with its figure.
+bench test can see them. `make gate-mutants` stands in for that proof: it
+runs the bench's nine runs on the RTL with the three mutants and a control
+mutant side by side under one wrapper and compares every output at both
+core_clk edges. No output of the three differed in 1,110,122 compares
+while their gated clocks ran about 555,000 edges against the RTL's 344,000,
+and the control differed 732,916 times. This is a simulation on the bench's
+stimulus, not a proof. Every open item stands in signoff/pending with its
+figure.
 
 ## Tools
 
@@ -155,18 +160,19 @@ make ci
 
 runs `signoff run signoff/fpe_top.toml --only lock,design,bench,mutants,coverage`,
 the partition's flow through placement, `signoff run --early` on both
-levels, the floorplan checks of both levels and the four-state simulation,
-in about 25 minutes from a clean clone with an empty HOME. Further targets:
+levels, the floorplan checks of both levels, the four-state simulation and
+the held-open gate mutants, in about 25 minutes from a clean clone with an empty HOME. Further targets:
 
 | Target | What it does |
 | --- | --- |
-| `make signoff` | both levels to GDS, then `signoff run` on each, the trunk report, flat timing, the target script and scan shift on the final databases; prints the time it took |
+| `make signoff` | both levels to GDS, then `signoff run` on each, the trunk report, flat timing, the target script, scan shift on the final databases and the held-open gate mutants; prints the time it took |
 | `make port-final`, `make top-final` | one level to GDS; `port-cts`, `port-route`, `top-cts`, `top-grt`, `top-route` stop earlier |
 | `make trunk-report` | clock insertion, skew, gating share and gate enables of both levels (tests/trunk_report.tcl, .py) |
 | `make flat-timing` | both netlists linked, each copy with the partition's parasitics, every mode and corner (tests/flat_timing.tcl) |
 | `make targets-port`, `make targets-top` | utilization, aspect, channels, SLVT share and routing layers (tests/targets.tcl) |
 | `make model-test` | reference model against FIPS 197 and IEEE 1619 vectors |
 | `make four-state` | four-state simulation of `fpe_top`, control outputs known after reset |
+| `make gate-mutants` | the bench on the RTL and on the mutants that hold a clock gate open, side by side, every output compared (tests/gate_mutants) |
 | `make scan-shift-port`, `make scan-shift-top` | shift through every scan chain of the newest database of the level |
 | `make check-floorplan`, `make check-floorplan-top` | placed design held to the floorplan targets |
 | `make picture-top`, `make picture-final` | layout pictures, drawn by flow/scripts/layout_picture.py |
