@@ -261,6 +261,16 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - 0 (deck and router)
      - 7,001
      - `top_route_t11`_
+   * - T12
+     - fpe_top
+     - GDS and full sign-off, on R5, from synthesis; ring input hold counted from 230 ps ahead of the mean arrival; not adopted (trunk skew 100.1 ps, flat hold -0.2 ps)
+     - +6.8 (sign-off)
+     - 0
+     - met at every corner (flat: -0.2 FF)
+     - 0
+     - 0 (deck and router)
+     - 7,020
+     - `top_route_t12`_
 
 .. _port_place_1: port_place_1.rst
 .. _port_place_2: port_place_2.rst
@@ -283,3 +293,4 @@ otherwise. Area is standard-cell area without fill, taps or macros.
 .. _port_route_r5: port_route_r5.rst
 .. _top_route_t10: top_route_t10.rst
 .. _top_route_t11: top_route_t11.rst
+.. _top_route_t12: top_route_t12.rst

@@ -131,6 +131,14 @@ figures to runs/signoff.csv; it failed only on the pending rows of slack,
 clocks, electrical and record that T11 had made stale, which were then
 removed.
 
+Run T12 (runs/top_route_t12.rst) took the top from synthesis again with
+the ring inputs' hold counted from 230 ps ahead of the mean ring_clk
+arrival, which would close the design review's finding S2 at the top. Its
+sign-off came out as T11's (SIGNOFF OPEN, setup +6.8 ps, hold +10.1 ps),
+but the trunk report read the block-wide skew at 100.1 ps against 100 and
+flat timing read -0.2 ps of hold at the fast corner, so T11 stays the top
+of record and S2 stays open at the top (signoff/pending).
+
 The mutant check of the top stays open as a tool item: three of its six
 survivors only hold a clock gate open, which the check's proof would set
 aside, but that proof is cut at 20 s of CPU on a design of this size
