@@ -142,7 +142,7 @@ of record and S2 stays open at the top (signoff/pending).
 The mutant check of the top stays open as a tool item: three of its six
 survivors only hold a clock gate open, which the check's proof would set
 aside, but that proof is cut at 20 s of CPU on a design of this size
-whatever the patience (tried again with `--only mutants` on T10 and twice on T11's
+whatever the patience (tried again with `--only mutants` on T10 and three times on T11's
 design: the same 24 of 30, no mutant proved equivalent). The bench may not reach inside the design, so no
 bench test can see them. `make gate-mutants` stands in for that proof: it
 runs the bench's nine runs on the RTL with the three mutants and a control
