@@ -82,6 +82,8 @@ def main(argv):
             check(f"{key} setup slack ({get(level, corner, key + '.count'):.0f} gates)", corner, get(level, corner, key + ".setup_slack"), 0.0, "min")
             check(f"{key} hold slack", corner, get(level, corner, key + ".hold_slack"), 0.0, "min")
             check(f"{key} enables not timed", corner, get(level, corner, key + ".untimed"), 0.0, "max")
+        for level in ("port", "top"):
+            check(f"{level} hold-repair buffers on clock nets", corner, get(level, corner, level + ".clock_hold_buffers"), 0.0, "max")
         for level, key in (("port", "port.core"), ("port", "port.mac"), ("top", "top.core"), ("top", "top.ring")):
             check(f"{key} register clock pins the clock does not reach", corner, get(level, corner, key + ".unclocked"), 0.0, "max")
     total = get("top", "slow", "top.core.regional") + get("top", "slow", "top.core.ungated") + 4 * get("port", "slow", "port.core.count")

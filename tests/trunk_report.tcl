@@ -158,7 +158,30 @@ proc gate_enables {key pattern} {
   figure $key.hold_slack [format %.1f $worst_hold]
 }
 
+# hold-repair buffers on clock nets: the repairs name theirs *hold*, and one
+# on a net that the tree builder marked as a clock moves the registers
+# below it (run T12: two below the leaf gate _58981_, 25 ps late)
+proc clock_hold_buffers {key} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match -nocase *hold* [$inst getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+        if { $count < 5 } {
+          puts "trunk report: $key: [$inst getName] drives clock net [$net getName]"
+        }
+        incr count
+      }
+    }
+  }
+  figure $key.clock_hold_buffers $count
+}
+
 if { $level eq "port" } {
+  clock_hold_buffers port
   spread port.core [sinks core_clk]
   spread port.mac [sinks mac_clk]
   # every gate inside the partition is behind the partition's own gate at the top
@@ -171,6 +194,7 @@ if { $level eq "port" } {
     set mac [get_pins u_port$port/mac_clk]
     figure top.mac$port.late [format %.1f [late $mac]]
   }
+  clock_hold_buffers top
   set core_sinks [sinks core_clk]
   spread top.core $core_sinks
   spread top.ring [sinks ring_clk]
