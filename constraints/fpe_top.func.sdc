@@ -48,17 +48,23 @@ foreach port {0 1 2 3} {
 }
 
 # ring interface
+# The ring neighbour's registers may be clocked as early as the ring_clk edge at this pin, which is up to
+# 230 ps ahead of the mean arrival at ours (228 ps at the slow corner in run T11), so input hold counts
+# from that much earlier and output setup gets that much less, and hold repair sees the ring_clk tree.
+# Counted from the mean arrival alone, the inputs hid a hold miss of 112 ps at the fast corner (run T11,
+# Design review S2). One reference serves both limits of a port, since OpenSTA keeps one per clock edge.
 set ring_outside [at_mean_arrival ring_clk]
+set ring_pin_lead 230
 set_input_delay {*}$ring_outside -max 5000 [get_ports ring_in_*]
-set_input_delay {*}$ring_outside -min 0 [get_ports ring_in_*]
-set_output_delay {*}$ring_outside -max 5000 [get_ports ring_out_*]
+set_input_delay {*}$ring_outside -min [expr {-$ring_pin_lead}] [get_ports ring_in_*]
+set_output_delay {*}$ring_outside -max [expr {5000 + $ring_pin_lead}] [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
 # scan interface
 # chain 5i+4 of each partition and chain 24 run on their own clocks, every other chain on core_clk
 # The scan ports count from the mean arrival of their clock at the registers, as the other ports do,
 # so that a chain's first flop sees the whole budget; the mac_clk chains' registers lie inside the
-# partitions, so their ports count from the clock pin.
+# partitions, so their ports count from the clock pin. Chain 24's ports get the ring's lead.
 set core_outside [at_mean_arrival core_clk]
 set core_chains {}
 foreach bit {0 1 2 3 5 6 7 8 10 11 12 13 15 16 17 18 20 21 22 23} {
@@ -76,8 +82,8 @@ foreach port {0 1 2 3} {
   set_output_delay -clock mac_clk$port -min 0 [get_ports "scan_out\[$bit\]"]
 }
 set_input_delay {*}$ring_outside -max 200 [get_ports {scan_in[24]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[24]}]
-set_output_delay {*}$ring_outside -max 200 [get_ports {scan_out[24]}]
+set_input_delay {*}$ring_outside -min [expr {-$ring_pin_lead}] [get_ports {scan_in[24]}]
+set_output_delay {*}$ring_outside -max [expr {200 + $ring_pin_lead}] [get_ports {scan_out[24]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[24]}]
 
 # Scan data moves only while scan_en is high, which this mode holds low, but the scan flops keep their

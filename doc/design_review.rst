@@ -104,10 +104,10 @@ S1 to S5 from a second reading of the plan.
      - high
      - The partition's MAC ports count their delays from the clock at the
        pin, so hold repair sees the tree and delays the inputs. At the top
-       no register runs on a MAC clock. The top's ring ports still count
-       from the mean register arrival and stay open.
-     - sign-off timing of the partition, hold at the fast corner (not run
-       yet); open item ``review_S2_ring``
+       no register runs on a MAC clock. The top's ring inputs count their
+       hold from 230 ps ahead of the mean arrival, which covers the ring
+       clock tree at every corner, and the outputs lose 230 ps of setup.
+     - sign-off timing, hold at the fast corner: partition R5, top T13
    * - S3
      - The ring has no back-pressure, so a request that meets a node in
        reset or busy is lost silently.

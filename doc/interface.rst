@@ -739,7 +739,13 @@ count from the mean core clock arrival at the registers.
   run that tried it).
 
 The MAC ports of the partition count their 1.9 ns input and output delays
-from the MAC clock at the partition's pin.
+from the MAC clock at the partition's pin. The top's ring ports count
+their 5.0 ns from the mean ``ring_clk`` arrival at the registers, but the
+ring neighbour may be clocked as early as the edge at the top's pin, so
+input hold counts from 230 ps before the mean arrival and output setup
+gets 230 ps less. The ring clock tree's mean latency is at most 230 ps
+(228 ps at the slow corner in run T11). Scan chain 24, on ``ring_clk``,
+gets the same lead.
 
 Every lookup gets exactly two response beats, in consecutive cycles and in
 the order of the requests. A partition has at most two lookups

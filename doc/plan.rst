@@ -371,6 +371,15 @@ detailed route, on the extracted wires, in the detailed router's session,
 in rounds until the extraction is clean: in run T11, two rounds left setup
 at +8.1 ps with no slew miss.
 
+Hold repair at the top stays off the clock tree: a buffer there moves
+every register below it (run T12: two buffers below one leaf gate put its
+24 registers 25 ps late and the block-wide skew at 100.1 ps). And since a
+partition's timing view holds one arc per output for both limits, filled
+from the latest path, the top repairs hold with the partitions' cell
+delays derated early to 0.89 instead of 0.95, which covers the 11.5 ps by
+which the view read the boundary paths' hold better than flat timing in
+T12 (run T13: flat fast-corner hold +7.5 ps).
+
 Power grid
 ----------
 

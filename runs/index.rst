@@ -271,6 +271,16 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - 0 (deck and router)
      - 7,020
      - `top_route_t12`_
+   * - T13
+     - fpe_top
+     - GDS and full sign-off, on R5, from T12's tree; hold repair kept off the clock tree, partition outputs derated early while hold is repaired; the top of record
+     - +4.2 (sign-off)
+     - 0
+     - met at every corner (flat: +7.5 FF)
+     - 0
+     - 0 (deck and router)
+     - 7,029
+     - `top_route_t13`_
 
 .. _port_place_1: port_place_1.rst
 .. _port_place_2: port_place_2.rst
@@ -294,3 +304,4 @@ otherwise. Area is standard-cell area without fill, taps or macros.
 .. _top_route_t10: top_route_t10.rst
 .. _top_route_t11: top_route_t11.rst
 .. _top_route_t12: top_route_t12.rst
+.. _top_route_t13: top_route_t13.rst

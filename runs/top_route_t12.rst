@@ -100,3 +100,7 @@ route on a database loaded afresh explodes (run T11). The T12 database is
 kept outside the repository for a later run. Closing S2 at the top next
 means the SDC above with the ECO also balancing the latest leaf of the
 top's registers and repairing hold on the flat timing's partition paths.
+
+Run T13 (runs/top_route_t13.rst) took this up from T12's tree, with the
+causes of both misses found and mended, and is the top of record; T12's
+SDC and flow changes are committed with it.

@@ -129,7 +129,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/fpe_top/pre_global_route.tcl
 # ASAP7 has no antenna rules, and the repair after detailed route found nothing to mend but spent over
 # 20 minutes on the partition (run R1) before a second detailed route.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_route.tcl
+# The top's ECO runs in the router's session (flow/fpe_top/post_detail_route.tcl, flow/fpe_top/eco.tcl).
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/fpe_top/post_detail_route.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/fpe_top/pre_final_report.tcl

@@ -24,11 +24,13 @@
 # 2. repair_design mends slew and capacitance to SLEW_MARGIN percent;
 # 3. repair_timing mends setup to ::eco_setup_margin ps;
 # 4. repair_timing and flow/scripts/hold_fix.tcl mend hold to
-#    ECO_HOLD_MARGIN ps, as the partition's ECO does;
+#    ECO_HOLD_MARGIN ps, as the partition's ECO does, kept off the clock
+#    tree and with the partitions' outputs derated early
+#    (flow/fpe_top/hold_guard.tcl);
 # then new and resized cells are legalised with every other cell locked, the
 # wires of every net on a new, resized or moved cell are destroyed, and an
 # incremental global route and detailed route route them again. The
-# database is written after each round; a second round follows only if the
+# database is written after each round; another round follows only if the
 # extracted wires still miss setup, hold, slew, capacitance or clock slew.
 set block [ord::get_db_block]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
@@ -47,8 +49,9 @@ set ::eco_setup_margin 15
 set ::eco_hold_margin $::env(ECO_HOLD_MARGIN)
 set ::eco_clock_slew 55
 set ::eco_clock_buffer BUFx12f_ASAP7_75t_L
-set ::eco_rounds 2
+set ::eco_rounds 3
 source $::env(PROJECT_DIR)/flow/scripts/hold_fix.tcl
+source $::env(PROJECT_DIR)/flow/fpe_top/hold_guard.tcl
 source $::env(PROJECT_DIR)/flow/fpe_top/grt_settings.tcl
 
 # parasitics of the routed wires
@@ -158,9 +161,9 @@ proc eco_round { round } {
   # 3. setup
   repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
 
-  # 4. hold, as in the route stage's ECO
-  repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0 -verbose
-  hold_fix $::eco_hold_margin eco${round}_hold
+  # 4. hold, as in the route stage's ECO, off the clock tree and against the
+  # partitions' earliest outputs (flow/fpe_top/hold_guard.tcl)
+  hold_repair_top $::eco_hold_margin eco${round}_hold 1
   eco_report repaired_$round
 
   # legalise new and resized cells, every other cell locked

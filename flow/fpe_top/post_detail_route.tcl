@@ -2,8 +2,7 @@
 # As flow/scripts/post_detail_route.tcl (the partition's), but the ECO is the
 # top's own (flow/fpe_top/eco.tcl), which mends setup, slew and clock slew
 # as well as hold, in rounds. The stock antenna check that would follow is
-# left to sign-off (ASAP7 has no antenna rules). flow/fpe_top/top.mk names
-# this file as POST_DETAIL_ROUTE_TCL on the route stage's command line.
+# left to sign-off (ASAP7 has no antenna rules).
 if { ![design_is_routed] } {
   error "Design has unrouted nets."
 }

@@ -34,8 +34,10 @@ if { [info procs ::fpe_global_route_stock] == "" } {
 # buffers for over 1,300 more on two scan inputs of the key store that had
 # 830 ps of setup slack (-max_iterations did not stop it). The stage's
 # repair_timing now repairs setup only, and flow/scripts/hold_fix.tcl
-# repairs hold to the same margin.
+# repairs hold to the same margin, kept off the clock tree and against the
+# partitions' earliest outputs (flow/fpe_top/hold_guard.tcl).
 source $::env(PROJECT_DIR)/flow/scripts/hold_fix.tcl
+source $::env(PROJECT_DIR)/flow/fpe_top/hold_guard.tcl
 if { [info procs ::fpe_repair_timing_stock] == "" } {
   rename ::repair_timing ::fpe_repair_timing_stock
   proc ::repair_timing { args } {
@@ -62,7 +64,7 @@ if { [info procs ::fpe_repair_timing_stock] == "" } {
         lappend held $net
       }
     }
-    hold_fix $::env(HOLD_SLACK_MARGIN) grt_hold
+    hold_repair_top $::env(HOLD_SLACK_MARGIN) grt_hold 0
     foreach net $held {
       $net setDoNotTouch 1
     }

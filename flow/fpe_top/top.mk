@@ -97,7 +97,8 @@ $(TOP_STAMPS)/place-$(TOP_PLACE_HASH): | $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN
 TOP_CTS_INPUTS := flow/fpe_top/pre_cts.tcl flow/fpe_top/post_cts.tcl flow/fpe_top/trunk.tcl flow/fpe_top/balance.tcl flow/fpe_top/grt_settings.tcl \
   flow/scripts/cts_prepare.tcl flow/scripts/test_trees.tcl
 TOP_CTS_HASH := $(call content_hash,$(TOP_PLACE_HASH),$(TOP_CTS_INPUTS))
-TOP_GRT_HASH := $(call content_hash,$(TOP_CTS_HASH),flow/fpe_top/pre_global_route.tcl flow/fpe_top/grt_settings.tcl flow/scripts/hold_fix.tcl)
+TOP_GRT_HASH := $(call content_hash,$(TOP_CTS_HASH),flow/fpe_top/pre_global_route.tcl flow/fpe_top/grt_settings.tcl flow/scripts/hold_fix.tcl \
+  flow/fpe_top/hold_guard.tcl)
 TOP_ROUTE_HASH := $(call content_hash,$(TOP_GRT_HASH),flow/fpe_top/post_detail_route.tcl flow/fpe_top/eco.tcl)
 TOP_FINAL_HASH := $(call content_hash,$(TOP_ROUTE_HASH),flow/fpe_top/pre_final_report.tcl)
 .PHONY: top-cts top-grt top-route top-final
@@ -121,8 +122,7 @@ $(TOP_STAMPS)/grt-$(TOP_GRT_HASH): | $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
 # (flow/fpe_top/post_detail_route.tcl, flow/fpe_top/eco.tcl), fill
 $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH): | $(TOP_STAMPS)/grt-$(TOP_GRT_HASH)
 	rm -f $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
-	$(TOP_ORFS) POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/fpe_top/post_detail_route.tcl \
-	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	grep -q '^eco done' $(TOP_WORK)/logs/asap7/fpe_top/base/5_2_route.log
 	touch $@
 

@@ -20,12 +20,13 @@ is signed off, redid it from the clock tree on the same placement):
 
 The partition is signed off: run R5 is SIGNOFF PASS, with every check of
 `signoff run` passed and its figures recorded in runs/signoff.csv. The
-design as a whole is not signed off. The top (run T11, on R5's views) is
+design as a whole is not signed off. The top (run T13, on R5's views) is
 routed to GDS with the project's own clock trunk and passes every check of
 `signoff run` but one, the mutant check, which stays open on a fault of the
 check itself (its proof is cut at 20 s of CPU at this size; see Status):
-setup +8.1 ps at SS, hold met at every corner and mode, no slew, clock slew
-or DRC miss, the trunk's targets met. Its figures are recorded in
+setup +4.2 ps at SS, hold met at every corner and mode, no slew, clock slew
+or DRC miss, the trunk's targets met, and every own check passed, flat
+timing across the hierarchy included. Its figures are recorded in
 runs/signoff.csv.
 
 ## Documents
@@ -41,34 +42,34 @@ runs/signoff.csv.
 
 Figures name the run that made them (runs/index.rst). Slack is at the slow
 corner, hold at the fast corner, both from `signoff run` on the routed
-level unless marked otherwise. R5 is the current partition, T11 the top on
-R5's views.
+level unless marked otherwise. R5 is the current partition, T13 the top on
+R5's views. T13 keeps T12's synthesis, placement and tree.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
 | core clock, partition | 1.000 GHz | setup met at every corner (SS +0.45 ps, on cfg_enable to enable_core) | R5 |
-| core clock, top | 1.000 GHz | setup met at every corner (SS +8.1 ps); flat timing +7.9 ps | T11 |
-| mac_clk | 212.5 MHz +100 ppm | met at both levels | R5, T11 |
-| ring_clk | 100 MHz | met | T11 |
-| hold | no violation | partition: met (FF +3.6 ps, SS +36.4 ps); top: met at every corner and mode (FF +10.8 ps, SS +35.1 ps, TT +19.9 ps); flat: func fast +1.7 ps, func slow +25.0 ps, shift +14.0 ps fast | R5, T11 |
+| core clock, top | 1.000 GHz | setup met at every corner (SS +4.2 ps, TT +212.1 ps, FF +332.4 ps); flat timing +4.2 ps | T13 |
+| mac_clk | 212.5 MHz +100 ppm | met at both levels | R5, T13 |
+| ring_clk | 100 MHz | met, the inputs' hold counted from 230 ps ahead of the mean ring_clk arrival (design review S2) | T13 |
+| hold | no violation | partition: met (FF +3.6 ps, SS +36.4 ps); top: met at every corner and mode (FF +10.4 ps, SS +39.7 ps, TT +21.6 ps); flat: func fast +7.5 ps, func slow +20.4 ps, shift +12.9 ps fast | R5, T13 |
 | throughput per port | 13.598 Gb/s or more | 13.604 Gb/s (lowest port) | B1, R5 |
 | lookup, request to last beat | 10 core cycles or less | 8 cycles, assertion in `fpe_ctx_pipe` | B1 |
 | partition cells (estimate) | about 27,000 | 46,172 logic cells at synthesis (S = 2); 56,834 placed | R5 |
 | top's own cells (estimate) | about 15,000 | 31,895 logic cells at synthesis | T10 |
 | utilization | 52% at floorplan | partition 52%, top 51.7% at floorplan; partition 60.9% final | R5, T10 |
 | die | about 1.2 times as wide as tall | 358.1 x 299.2 um (1.20), 107,138 um2 | T10 |
-| channels between partitions | 12 um or less | 7.99 to 8.04 um | T10 |
-| SLVT share | 35% or less | partition 3.8%, top 4.2% | R5, T10 |
+| channels between partitions | 12 um or less | 7.99 to 8.04 um | T13 |
+| SLVT share | 35% or less | partition 3.8%, top 4.3% | R5, T13 |
 | core_clk inside the partition | 350 ps or less, skew 80 ps or less | 257.7 to 307.4 ps pin to register at SS, skew 49.7 ps (trunk report, partition part) | R5 |
-| mac_clk | 350 ps or less, skew 80 ps or less | 250.7 ps port to register, skew 19.4 ps | T11, R5 |
-| core_clk to partition pin | 250 ps or less | 220.5, 214.0, 208.5 and 210.9 ps: met | T11 |
-| block-wide skew, gated share | 100 ps, 95% | skew 83.1 ps slow, 84.4 ps fast: met; 99.2% behind a regional gate | T11 |
-| SRAM clock ahead of its registers | about 50 ps (R8) | 51 to 68 ps ahead of the earliest input register at the tree step (T10's tree, which T11 keeps) | T10 |
-| gate enables | setup and hold met, no exception | met: partition gates +7.7 ps, regional gates +352.8 ps, the top's 282 leaf gates +25.1 ps setup at the slow corner | T11 |
-| routing layers | M1-M6 partition, M1-M7 top | no signal above M6 or M7 | R5, T11 |
-| static IR drop | 0.5% partition, 1.5% top | partition 0.389%, top 0.713% | R5, T11 |
-| power | none stated | partition 18.34 mW, top 134.5 mW at TT on the workload | R5, T11 |
-| DRC, LVS | clean | 0 markers at both levels (258 rules); LVS by trace passes at both levels (the kit has no deck) | R5, T11 |
+| mac_clk | 350 ps or less, skew 80 ps or less | 250.7 ps port to register, skew 19.4 ps | T13, R5 |
+| core_clk to partition pin | 250 ps or less | 230.5, 224.1, 216.3 and 222.2 ps: met | T13 |
+| block-wide skew, gated share | 100 ps, 95% | skew 74.1 ps slow, 90.8 ps fast: met; 99.2% behind a regional gate; no hold-repair buffer on a clock net | T13 |
+| SRAM clock ahead of its registers | about 50 ps (R8) | 51.4 to 67.7 ps ahead of the earliest input register at the tree step (T12's tree, which T13 keeps) | T12 |
+| gate enables | setup and hold met, no exception | met: partition gates +7.7 ps, regional gates +333.3 ps, the top's 282 leaf gates +31.3 ps setup at the slow corner | T13 |
+| routing layers | M1-M6 partition, M1-M7 top | no signal above M6 or M7 | R5, T13 |
+| static IR drop | 0.5% partition, 1.5% top | partition 0.389%, top 0.713% | R5, T13 |
+| power | none stated | partition 18.34 mW, top 134.5 mW at TT on the workload | R5, T13 |
+| DRC, LVS | clean | 0 markers at both levels (258 rules); LVS by trace passes at both levels (the kit has no deck) | R5, T13 |
 
 The sizing parameter S (round units of the XTS engine, `ROUND_UNITS`) is
 2, the setting nearest the partition estimate. The true sizes are above.
@@ -81,7 +82,7 @@ test. The RTL is unchanged since the first layout pass.
 
 Both levels have been routed, streamed to GDS and run through `signoff
 run` with every check: the partition in R5 (signed off) and the top in
-T11, on R5's views.
+T13, on R5's views.
 
 The partition is signed off (run R5, SIGNOFF PASS, 26 checks). R5 redid
 R4 from the clock tree: the tree step repairs the nets behind the test
@@ -93,8 +94,8 @@ register hangs on the tree builder's subtree of ungated registers, about 40
 ps ahead of the latency that the port budget counts from; balancing that
 subtree, as the top does, would widen the window in the next partition run.
 
-The top (runs T10 and T11, on R5's views; runs/top_route_t10.rst and
-runs/top_route_t11.rst) has the
+The top (runs T10 to T13, on R5's views; runs/top_route_t10.rst to
+runs/top_route_t13.rst) has the
 project's own trunk and spine (flow/fpe_top/trunk.tcl): a trunk buffer
 under the SRAM row, a centre buffer, and on each side a repeater and an arm
 buffer midway between that side's two partition gates, all SLVT, feeding
@@ -112,32 +113,51 @@ routes the changed nets again, in rounds until the extraction is clean.
 Global route's estimate had read the long nets in the strip above the
 partitions about 45 ps faster than routed (T10: setup -45.9 ps on 121
 endpoints, 214 pins over the slew limit); after two rounds T11 reads setup
-+8.1 ps with no slew miss. The trunk's targets are met: the partition pins
-at 208.5 to 220.5 ps (budget 250), the block-wide skew at 83.1 ps slow and
-84.4 ps fast (target 100), and every gate enable, the top's 282 leaf gates
-at +25.1 ps (T10: -9.9). Hold is met at every mode and corner, at the top
-and flat.
-
-The top's sign-off run (T11) passes every check but one: SIGNOFF OPEN, 29 passed, with the mutant
-check open as a tool item (below). Setup passes at every corner and mode
-(func SS +8.1 ps on the key store's twk_ram address, TT +238 ps, FF +352
-ps), hold too (FF +10.8 ps, SS +35.1, TT +19.9), no pin over its slew or
-capacitance limit (worst 0.3199 ns at SS against 0.32), clock slew 46.1 ps
-at TT (limit 60), DRC 0 markers (258 rules), LVS by trace, IR drop 0.713%
-(VDD) and 0.676% (VSS), power 134.5 mW.
-Shift mode passes; the scan ports count from the mean clock arrival and
-are timed in function mode. A first run with `--record` wrote the top's
-figures to runs/signoff.csv; it failed only on the pending rows of slack,
-clocks, electrical and record that T11 had made stale, which were then
-removed.
++8.1 ps with no slew miss.
 
 Run T12 (runs/top_route_t12.rst) took the top from synthesis again with
 the ring inputs' hold counted from 230 ps ahead of the mean ring_clk
-arrival, which would close the design review's finding S2 at the top. Its
-sign-off came out as T11's (SIGNOFF OPEN, setup +6.8 ps, hold +10.1 ps),
-but the trunk report read the block-wide skew at 100.1 ps against 100 and
-flat timing read -0.2 ps of hold at the fast corner, so T11 stays the top
-of record and S2 stays open at the top (signoff/pending).
+arrival, which closes the design review's finding S2 at the top. Its
+sign-off came out as T11's, but the trunk report read the block-wide skew
+at 100.1 ps against 100 and flat timing read -0.2 ps of hold at the fast
+corner. Both had a cause in hold repair. The repair script
+(flow/scripts/hold_fix.tcl) walks the whole hold path, which with
+propagated clocks runs on through the launching register's clock tree,
+and there it had put two buffers below one leaf gate, 25 ps late for its
+24 registers (T11 had one). And a partition's timing view holds one arc
+per output for both limits, filled from the latest path, so the top read
+the boundary paths' hold about 11.5 ps better than flat timing did.
+
+Run T13 (runs/top_route_t13.rst), the top of record, redid T12 from global
+route with both hold repairs kept off the clock tree and the partitions'
+cell delays derated early to 0.89 (the SDC's 0.95 elsewhere) while hold
+is repaired (flow/fpe_top/hold_guard.tcl); the trunk report now counts
+hold-repair buffers on clock nets at both levels (T12's database: 2,
+failed). The ECO was clean after two rounds. The trunk's targets are met:
+the partition pins at 216.3 to 230.5 ps (budget 250), the block-wide
+skew at 74.1 ps slow and 90.8 ps fast (target 100), and every gate
+enable, the top's 282 leaf gates at +31.3 ps. Hold is met at every mode
+and corner, at the top and flat (func fast +7.5 ps).
+
+The top's sign-off run (T13) passes every check but one: SIGNOFF OPEN, 28
+passed (the record check is not applicable in a run with `--record`), with
+the mutant check open as a tool item (below). Setup passes at every corner
+and mode (func SS +4.2 ps on u_bridge.port_select into bridge_data, TT
++212 ps, FF +332 ps), hold too (FF +10.4 ps, SS +39.7, TT +21.6), no pin
+over its slew or capacitance limit (worst 0.3152 ns at SS against 0.32),
+clock slew 46.6 ps at TT (limit 60), DRC 0 markers (258 rules), LVS by
+trace, IR drop 0.713% (VDD) and 0.676% (VSS), power 134.5 mW. Shift mode
+passes; the scan ports count from the mean clock arrival and are timed in
+function mode. The run with `--record` wrote T13's figures to
+runs/signoff.csv.
+
+Two weaknesses stay. The partition's repair script still walks the launch
+clock path; the guard keeps it off the tree at the top only, and R5's
+clock nets carry no repair cell (0 counted), but the partition's next run
+should stop the walk in the script. And the top's sign-off times the
+partitions by their views, whose single arcs read boundary hold about
+11.5 ps better than flat timing; flat timing (`make flat-timing`) is the
+check of those paths.
 
 The mutant check of the top stays open as a tool item: three of its six
 survivors only hold a clock gate open, which the check's proof would set
@@ -175,7 +195,7 @@ the held-open gate mutants, in about 25 minutes from a clean clone with an empty
 | --- | --- |
 | `make signoff` | both levels to GDS, then `signoff run` on each, the trunk report, flat timing, the target script, scan shift on the final databases and the held-open gate mutants; prints the time it took |
 | `make port-final`, `make top-final` | one level to GDS; `port-cts`, `port-route`, `top-cts`, `top-grt`, `top-route` stop earlier |
-| `make trunk-report` | clock insertion, skew, gating share and gate enables of both levels (tests/trunk_report.tcl, .py) |
+| `make trunk-report` | clock insertion, skew, gating share, gate enables and hold-repair buffers on clock nets of both levels (tests/trunk_report.tcl, .py) |
 | `make flat-timing` | both netlists linked, each copy with the partition's parasitics, every mode and corner (tests/flat_timing.tcl) |
 | `make targets-port`, `make targets-top` | utilization, aspect, channels, SLVT share and routing layers (tests/targets.tcl) |
 | `make model-test` | reference model against FIPS 197 and IEEE 1619 vectors |
