@@ -101,6 +101,14 @@ Sign-off
 The figures written to runs/signoff.csv: setup 0.004162 ns, hold 0.010397
 ns, cell area 7,029.4 um2, power 134.48 mW, wire 680,670 um.
 
+``make signoff`` on commit 01d0a25, every stage up to date, then ran
+``signoff run`` without ``--record``::
+
+   SIGNOFF OPEN fpe_top (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+with the record check passed against those figures, beside SIGNOFF PASS
+for the partition and every own check passed, in 3,426 s.
+
 Own checks
 ----------
 

@@ -205,12 +205,14 @@ the held-open gate mutants, in about 25 minutes from a clean clone with an empty
 | `make check-floorplan`, `make check-floorplan-top` | placed design held to the floorplan targets |
 | `make picture-top`, `make picture-final` | layout pictures, drawn by flow/scripts/layout_picture.py |
 
-`make signoff` ran whole once, on commit 656c8e6 with both levels' stages
-up to date (R5 and T11), in 2,947 s: SIGNOFF PASS for the partition (27
-checks), SIGNOFF OPEN for the top (29 passed, mutants open), and every own
-check passed. It then printed "every check passed", since the signoff
-command ends with status 0 on SIGNOFF OPEN; the target now also reads each
-level's verdict line and fails unless both say SIGNOFF PASS (seen to fail
-on T11's verdict). R5 ran through `make port-final`; T11 through `make
-top-route top-final` on T10's global route, whose new `top-grt` stamp was
-written by hand since the stage's inputs had not changed since T10.
+`make signoff` last ran whole on commit 01d0a25 with both levels' stages
+up to date (R5 and T13), in 3,426 s: SIGNOFF PASS for the partition (27
+passed), SIGNOFF OPEN for the top (29 passed, mutants open), and every own
+check passed (trunk report, flat timing in both modes at both corners, the
+target script at both levels, scan shift at both levels, the held-open gate
+mutants). The target then failed, as it must while the top is OPEN: it
+reads each level's verdict line and fails unless both say SIGNOFF PASS,
+since the signoff command ends with status 0 on SIGNOFF OPEN. An earlier
+whole run, on 656c8e6 (R5 and T11), took 2,947 s. R5 ran through `make
+port-final`; T13 through `make top-final TOP_THREADS=8` from T12's tree,
+whose stages' inputs are unchanged since T12.
