@@ -97,6 +97,15 @@ Sign-off
   0.676% (VSS); power 134.5 mW at TT on the workload.
 - The mutant check: the same 24 of 30 as before (tool row in
   signoff/pending).
+- The mutant check alone again on T13's design, ``signoff run
+  signoff/fpe_top.toml --only mutants`` under signoff 1.6d (518 s)::
+
+     OPEN  mutants      1 of 2 items passed, 518 s
+             fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+  The same six survivors (13, 16, 17, 22, 23, 28) and 91 in control; the
+  held-open proofs (proof13, 22, 23) and their set-aside analysis
+  (spread13 to spread91) left empty logs under their CPU limits.
 
 The figures written to runs/signoff.csv: setup 0.004162 ns, hold 0.010397
 ns, cell area 7,029.4 um2, power 134.48 mW, wire 680,670 um.

@@ -163,7 +163,7 @@ The mutant check of the top stays open as a tool item: three of its six
 survivors only hold a clock gate open, which the check's proof would set
 aside, but that proof is cut at 20 s of CPU on a design of this size
 whatever the patience (tried again with `--only mutants` on T10 and three times on T11's
-design: the same 24 of 30, no mutant proved equivalent). The bench may not reach inside the design, so no
+design, and once on T13's with signoff 1.6d, 518 s: the same 24 of 30, no mutant proved equivalent). The bench may not reach inside the design, so no
 bench test can see them. `make gate-mutants` stands in for that proof: it
 runs the bench's nine runs on the RTL with the three mutants and a control
 mutant side by side under one wrapper and compares every output at both
