@@ -57,7 +57,9 @@
       "+test=ctx_order",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=memories"
+      "+test=memories",
+      "+test=receive_edges",
+      "+test=engine_edges"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1805,6 +1805,116 @@ module fpe_tb;
     end
   endtask
 
+  // counter events of tracked frames cut by a MAC reset
+  task automatic test_receive_edges();
+    fpe_exchange exchange;
+    fpe_exchange untracked;
+    fpe_frame frame;
+    logic [31:0] counts[COUNTERS];
+    int trials;
+    reset_tolerant = 1;
+    start_block();
+    install_key(1, key_a1, key_a2);
+    exchange = new(8'h11, 32'h5a01_0203, 1, 1, 64'h1000, 24'hFFFFFF);
+    write_context(0, exchange.index, exchange.entry());
+    set_enables(4'h1);
+
+    // the last item of these frames is counted 25 to 30 core cycles after their last word at the pins. the reset
+    // steps across that window one core cycle at a time, in three passes, because the MAC clock phase moves it.
+    trials = 0;
+    for (int pass = 0; pass < 3; pass++)
+      for (int delay = 20; delay < 36; delay++) begin
+        frame = next_frame(0, exchange, 32);
+        frame.eof = 3'd3;
+        frame.gap_before = pass;
+        offer(frame);
+        do begin
+          @(posedge mac_clk[0]);
+          #0.1;
+        end while (lanes[0].pending.size() != 0 || lanes[0].current != null);
+
+        repeat (delay)
+          @(posedge core_clk);
+        #0.5;
+        mac_rst_n[0] = 0;
+        lanes[0].cuts++;
+        #50;
+        mac_rst_n[0] = 1;
+        lanes[0].epoch++;
+        lanes[0].reset_release = $realtime;
+        trials++;
+        #150;
+      end
+
+    // an untracked frame at the end settles the frames that the resets dropped
+    untracked = new(8'h12, 32'h5a01_0203, 1, 1, 64'h1000, 24'hFFFFFF);
+    offer(next_frame(0, untracked, 32));
+    wait_drained(5000.0);
+
+    for (int n = 0; n < counter_count; n++)
+      reg_read(8'(8'h10 + n), counts[n]);
+    $display("%0d resets: %0d frames, %0d encrypted, %0d abort, %0d passed", trials, counts[CNT_FRAMES],
+             counts[CNT_ENCRYPTED], counts[CNT_ABORT], counts[CNT_PASSED]);
+    if (counts[CNT_ABORT] != counts[CNT_ENCRYPTED] || counts[CNT_DECRYPTED] != 0)
+      fail($sformatf("abort counted %0d times for %0d encrypted and %0d decrypted frames, all tracked with an abort code",
+                     counts[CNT_ABORT], counts[CNT_ENCRYPTED], counts[CNT_DECRYPTED]));
+    if (counts[CNT_PASSED] != 1 || counts[CNT_FRAMES] != counts[CNT_ENCRYPTED] + counts[CNT_PASSED])
+      fail($sformatf("frames %0d, encrypted %0d, passed %0d after one untracked frame", counts[CNT_FRAMES],
+                     counts[CNT_ENCRYPTED], counts[CNT_PASSED]));
+
+    // the sweep must have crossed the last item, or it tested nothing
+    if (counts[CNT_ENCRYPTED] == 0 || counts[CNT_ENCRYPTED] >= 32'(trials))
+      fail($sformatf("%0d of %0d frames counted: the resets never met the end of a frame", counts[CNT_ENCRYPTED],
+                     trials));
+  endtask
+
+  // data units whose number carries out of its low 32 bits inside a frame
+  task automatic offer_twice(int port, fpe_exchange exchange, logic [31:0] offset, int payload);
+    // consecutive tracked frames take the engine's two descriptor slots in turn, so each case reaches both
+    offer(exchange_frame(port, exchange, offset, payload));
+    offer(exchange_frame(port, exchange, offset, payload));
+  endtask
+
+  task automatic test_engine_edges();
+    fpe_exchange edges[4][$];
+    fpe_exchange exchange;
+    start_block();
+    install_key(1, key_a1, key_a2);
+    install_key(2, key_b1, key_b2);
+
+    // carry taken with the descriptor, at a tweak reload, out of all 64 bits and after the offset add
+    for (int p = 0; p < ports; p++) begin
+      exchange = new(8'h61, {8'h2b, 24'h00f000 + 24'(p)}, 1, 1, {32'(p + 1), 32'hFFFF_FFFF}, 24'hFFFFFF);
+      edges[p].push_back(exchange);
+      exchange = new(8'h62, {8'h2c, 24'h00f100 + 24'(p)}, 0, 2, {32'(p + 7), 32'hFFFF_FFFE}, 24'hFFFFFF);
+      edges[p].push_back(exchange);
+      exchange = new(8'h63, {8'h2d, 24'h00f200 + 24'(p)}, p % 2, 1, 64'hFFFF_FFFF_FFFF_FFFF, 24'hFFFFFF);
+      edges[p].push_back(exchange);
+      exchange = new(8'h64, {8'h2e, 24'h00f300 + 24'(p)}, (p + 1) % 2, 2, {32'(p + 3), 32'hFFFF_FF80}, 24'hFFFFFF);
+      edges[p].push_back(exchange);
+      foreach (edges[p][k])
+        write_context(p, edges[p][k].index, edges[p][k].entry());
+    end
+    set_enables(4'hF);
+
+    for (int p = 0; p < ports; p++) begin
+      offer_twice(p, edges[p][0], 32'h0000_0000, 1024);
+      offer_twice(p, edges[p][0], 32'h0000_01F0, 32);
+      offer_twice(p, edges[p][1], 32'h0000_0000, 1536);
+      offer_twice(p, edges[p][2], 32'h0000_0000, 1024);
+      offer_twice(p, edges[p][2], 32'h0000_01E0, 48);
+      offer_twice(p, edges[p][3], 32'h0000_FFE0, 64);
+      offer_twice(p, edges[p][3], 32'h0000_FE00, 2112);
+    end
+    wait_drained(40000.0);
+
+    for (int p = 0; p < ports; p++) begin
+      check_counters(p, 0, counter_count - 1);
+      foreach (edges[p][k])
+        check_context(p, edges[p][k].index);
+    end
+  endtask
+
   // one process for each run keeps the generated code in pieces
   bit run_known = 0;
 
@@ -1867,6 +1977,24 @@ module fpe_tb;
     if (test_name == "vectors") begin
       run_known = 1;
       test_vectors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (options_ready);
+    if (test_name == "receive_edges") begin
+      run_known = 1;
+      test_receive_edges();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (options_ready);
+    if (test_name == "engine_edges") begin
+      run_known = 1;
+      test_engine_edges();
       finish_run();
     end
   end
