@@ -10,7 +10,7 @@ CHECKS_STAGES := 3_3_place_gp.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb
 PORT_SCAN_ODB ?= $(call newest_odb,$(CHECKS_PORT_RESULTS),$(CHECKS_STAGES))
 TOP_SCAN_ODB ?= $(call newest_odb,$(CHECKS_TOP_RESULTS),$(CHECKS_STAGES))
 
-.PHONY: scan-shift-port scan-shift-top four-state gate-mutants
+.PHONY: scan-shift-port scan-shift-top four-state gate-mutants straddle-rate
 scan-shift-port: port-place
 	odb=$(PORT_SCAN_ODB); \
 	python3 tests/scan_shift/scan_shift.py --odb "$${odb:-$(CHECKS_PORT_RESULTS)/3_place.odb}" \
@@ -34,3 +34,9 @@ four-state:
 # mutants side by side, every output compared (tests/gate_mutants).
 gate-mutants:
 	python3 tests/gate_mutants/gate_mutants.py --work $(CHECKS_WORK)/gate_mutants --jobs 4
+
+# Short frames that cross a data unit boundary, against the offered load. It
+# fails on the current RTL and stands in signoff/pending, so neither make
+# signoff nor CI runs it.
+straddle-rate:
+	python3 tests/straddle_rate/straddle_rate.py --work $(CHECKS_WORK)/straddle_rate --jobs 4

@@ -147,6 +147,13 @@ in one. The engine needs 77% of the link time on maximum-size frames and
 half of it on short ones, so it keeps line rate if lookups and tweaks
 overlap the previous frame's blocks.
 
+A short frame that crosses a data unit boundary needs a second tweak
+inside the frame. Each descriptor slot holds one tweak base, so that tweak
+starts only when the first has been loaded, and such frames fall behind
+the link: 48-byte frames starting 16 bytes ahead of a boundary are accepted
+at 10.191 Gb/s of 10.464 offered with three MAC words between frames (run
+B2). A second tweak base for each slot would remove the wait.
+
 Lookup and context update
 -------------------------
 

@@ -281,6 +281,16 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - 0 (deck and router)
      - 7,029
      - `top_route_t13`_
+   * - B2
+     - both
+     - RTL bench, 11 runs; mutant survivors of two draws at each level; straddle rate 10.191 of 10.464 Gb/s (pending)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `bench_2`_
 
 .. _port_place_1: port_place_1.rst
 .. _port_place_2: port_place_2.rst
@@ -305,3 +315,4 @@ otherwise. Area is standard-cell area without fill, taps or macros.
 .. _top_route_t11: top_route_t11.rst
 .. _top_route_t12: top_route_t12.rst
 .. _top_route_t13: top_route_t13.rst
+.. _bench_2: bench_2.rst

@@ -1915,6 +1915,41 @@ module fpe_tb;
     end
   endtask
 
+  // short frames that each cross a data unit boundary, back to back; the rate is judged by
+  // tests/straddle_rate against the offered load
+  task automatic test_straddle_rate();
+    int straddle;
+    int payload;
+    real worst;
+    real span;
+    real rate;
+    straddle = 1;
+    payload = 48;
+    void'($value$plusargs("straddle=%d", straddle));
+    void'($value$plusargs("payload=%d", payload));
+    start_block();
+    install_common(24'hFFFFFF);
+
+    // from 16 bytes ahead of a boundary a short frame needs two tweaks, from the boundary itself one
+    for (int p = 0; p < ports; p++)
+      for (int k = 0; k < 500; k++)
+        offer(exchange_frame(p, exchanges[p][k % 2], 32'(512 * (k + 1) - (straddle ? 16 : 0)), payload));
+    set_enables(4'hF);
+    wait_drained(80000.0);
+
+    worst = 1.0e9;
+    for (int p = 0; p < ports; p++) begin
+      span = lanes[p].last_accept - lanes[p].first_accept;
+      rate = span > 0 ? lanes[p].accepted_words * 64.0 / span : 0.0;
+      $display("port %0d: %0d words in %0.1f ns, %0.3f Gb/s", p, lanes[p].accepted_words, span, rate);
+      if (span < 20000.0)
+        fail($sformatf("port %0d measured over %0.1f ns, less than 20 us", p, span));
+      if (rate < worst)
+        worst = rate;
+    end
+    $display("straddle %0d, payload %0d, gap %0d: lowest port rate %0.3f Gb/s", straddle, payload, frame_gap, worst);
+  endtask
+
   // one process for each run keeps the generated code in pieces
   bit run_known = 0;
 
@@ -1986,6 +2021,15 @@ module fpe_tb;
     if (test_name == "receive_edges") begin
       run_known = 1;
       test_receive_edges();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (options_ready);
+    if (test_name == "straddle_rate") begin
+      run_known = 1;
+      test_straddle_rate();
       finish_run();
     end
   end

@@ -27,7 +27,9 @@ check itself (its proof is cut at 20 s of CPU at this size; see Status):
 setup +4.2 ps at SS, hold met at every corner and mode, no slew, clock slew
 or DRC miss, the trunk's targets met, and every own check passed, flat
 timing across the hierarchy included. Its figures are recorded in
-runs/signoff.csv.
+runs/signoff.csv. One weakness of function stays open as well: on short
+frames that cross a data unit boundary the engine falls behind the link
+(`make straddle-rate`; see Status).
 
 ## Documents
 
@@ -170,8 +172,35 @@ mutant side by side under one wrapper and compares every output at both
 core_clk edges. No output of the three differed in 1,110,122 compares
 while their gated clocks ran about 555,000 edges against the RTL's 344,000,
 and the control differed 732,916 times. This is a simulation on the bench's
-stimulus, not a proof. Every open item stands in signoff/pending with its
-figure.
+stimulus, not a proof.
+
+The bench's mutant survivors were worked through again in run B2
+(runs/bench_2.rst): the check's own draw and a second one (`--seed 2`) at
+both levels, 30 survivors in all. Two new runs catch two of them:
+`receive_edges` (MAC resets stepped across the end of aborted frames, the
+counters checked against each other) and `engine_edges` (data unit numbers
+that carry out of 32 and 64 bits inside a frame). For the other 28 no legal
+stimulus changes an output that the specification defines; the record
+gives the reason for each. The bench now has eleven runs. The partition's
+sign-off run on the new bench (commit 782a861) is SIGNOFF PASS again, with
+the abort-event mutant caught.
+
+Measuring short frames for one of those survivors showed a weakness of
+the engine. With three MAC words between frames, 48-byte frames that start
+16 bytes ahead of a data unit boundary are accepted at 10.191 Gb/s of
+10.464 offered, while the same frames from a boundary keep up (10.469);
+without a gap, as the throughput target counts, they read 10.191 and 13.094
+Gb/s (`make straddle-rate`, tests/straddle_rate). A descriptor slot of
+`fpe_xts` holds one tweak base, so the second data unit's tweak is
+encrypted only after the first has been loaded, and the blocks after the
+boundary wait for it. The workload's maximum-size and 16-byte frames, the
+cases that the plan's throughput table covers, keep line rate (13.604
+Gb/s). The fix, a second tweak base for each slot, is an RTL change that
+needs new runs of both levels from synthesis, so it stands in
+signoff/pending as `straddle_rate`, and neither CI nor `make signoff` runs
+the check.
+
+Every open item stands in signoff/pending with its figure.
 
 ## Tools
 
@@ -201,6 +230,7 @@ the held-open gate mutants, in about 25 minutes from a clean clone with an empty
 | `make model-test` | reference model against FIPS 197 and IEEE 1619 vectors |
 | `make four-state` | four-state simulation of `fpe_top`, control outputs known after reset |
 | `make gate-mutants` | the bench on the RTL and on the mutants that hold a clock gate open, side by side, every output compared (tests/gate_mutants) |
+| `make straddle-rate` | back-to-back 48-byte frames from and across a data unit boundary, accepted against offered rate (tests/straddle_rate); fails on the current RTL |
 | `make scan-shift-port`, `make scan-shift-top` | shift through every scan chain of the newest database of the level |
 | `make check-floorplan`, `make check-floorplan-top` | placed design held to the floorplan targets |
 | `make picture-top`, `make picture-final` | layout pictures, drawn by flow/scripts/layout_picture.py |
