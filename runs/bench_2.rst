@@ -49,6 +49,43 @@ New runs
 Both runs pass at both levels with no mutant on (0.25 s and 0.8 s of wall
 time), with ``+verilator+seed+1`` to ``+3``.
 
+Sign-off on the new bench
+-------------------------
+
+Both levels' sign-off runs were repeated on commit f3adafa with the
+layouts of R5 and T13 unchanged, the partition first and then the top, as
+the top's power and levels checks read the partition's report::
+
+   SIGNOFF PASS fpe_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF OPEN fpe_top (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mutants
+     - Before (R5 and T13 sign-off)
+     - New bench
+   * - fpe_port, all
+     - 26 of 30 (86.7%)
+     - 27 of 30 (90%, bar 85%)
+   * - fpe_port, control
+     - 16 of 20
+     - 16 of 20 (80%, bar 70%)
+   * - fpe_top, all
+     - 24 of 30
+     - 24 of 30 (80%, bar 85%), open as before
+   * - fpe_top, control
+     - 19 of 20
+     - 19 of 20
+
+The top's own draw holds none of the two caught mutants, so its figure is
+unchanged. An earlier try ran both levels at once: the top's power check
+then read 61.1 mW and its levels check failed, because the partition's
+report was being rewritten; run alone with ``--only power,levels,record``
+the top read 134.48 mW and passed both. ``make gate-mutants`` on the eleven
+runs: GATE-MUTANTS PASS, 1,219,838 compares. CI passed from a clean clone
+at f3adafa.
+
 Survivors that stay
 -------------------
 

@@ -167,11 +167,11 @@ aside, but that proof is cut at 20 s of CPU on a design of this size
 whatever the patience (tried again with `--only mutants` on T10 and three times on T11's
 design, and once on T13's with signoff 1.6d, 518 s: the same 24 of 30, no mutant proved equivalent). The bench may not reach inside the design, so no
 bench test can see them. `make gate-mutants` stands in for that proof: it
-runs the bench's nine runs on the RTL with the three mutants and a control
+runs the bench's eleven runs on the RTL with the three mutants and a control
 mutant side by side under one wrapper and compares every output at both
-core_clk edges. No output of the three differed in 1,110,122 compares
-while their gated clocks ran about 555,000 edges against the RTL's 344,000,
-and the control differed 732,916 times. This is a simulation on the bench's
+core_clk edges. No output of the three differed in 1,219,838 compares
+while their gated clocks ran about 610,000 edges against the RTL's 387,000,
+and the control differed 813,114 times (commit f3adafa). This is a simulation on the bench's
 stimulus, not a proof.
 
 The bench's mutant survivors were worked through again in run B2
@@ -182,8 +182,8 @@ counters checked against each other) and `engine_edges` (data unit numbers
 that carry out of 32 and 64 bits inside a frame). For the other 28 no legal
 stimulus changes an output that the specification defines; the record
 gives the reason for each. The bench now has eleven runs. The partition's
-sign-off run on the new bench (commit 782a861) is SIGNOFF PASS again, with
-the abort-event mutant caught.
+sign-off run on the new bench is SIGNOFF PASS again, with the abort-event
+mutant caught (27 of 30).
 
 Measuring short frames for one of those survivors showed a weakness of
 the engine. With three MAC words between frames, 48-byte frames that start
@@ -246,3 +246,9 @@ since the signoff command ends with status 0 on SIGNOFF OPEN. An earlier
 whole run, on 656c8e6 (R5 and T11), took 2,947 s. R5 ran through `make
 port-final`; T13 through `make top-final TOP_THREADS=8` from T12's tree,
 whose stages' inputs are unchanged since T12.
+
+On the new bench (commit f3adafa) both levels' `signoff run` were
+repeated on the same layouts, the partition first, as the top's power and
+levels checks read its report: SIGNOFF PASS for the partition (27 passed,
+mutants 27 of 30) and SIGNOFF OPEN for the top (29 passed, mutants open),
+in 25 and 32 minutes (run B2).
