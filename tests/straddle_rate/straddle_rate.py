@@ -1,11 +1,8 @@
 #!/usr/bin/env python3
-# Runs the bench's straddle_rate test, which design.json does not list, on the
-# RTL: 500 back-to-back 48-byte frames on every port with the minimum gap of
-# six ordered sets (three MAC words) between them. Frames that start at a data
-# unit boundary must be accepted as fast as they are offered, or the
-# measurement proves nothing; frames that start 16 bytes ahead of a boundary,
-# and so need a second tweak, are the check. The same two cases without a gap,
-# as the throughput target counts it, are printed as well.
+# The bench's straddle_rate test is not one of design.json's runs, so it is
+# built and run here. Frames that start at a data unit boundary must be
+# accepted as fast as they are offered, or the measurement proves nothing.
+# Three MAC words stand for the six ordered sets between frames.
 
 import argparse
 import json
