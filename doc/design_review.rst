@@ -5,7 +5,9 @@ The plan was reviewed by readers who had no part in it and were given only
 the requirements and the plan. Each finding below is a case that fails
 under the plan as first written, with the change that was made and the
 test or run that covers it. Findings R1 to R9 come from the first round,
-S1 to S5 from a second reading of the plan.
+S1 to S5 from a second reading of the plan, and T1 to T5 from a reading of
+the engine's sections after each descriptor slot was given a second tweak
+base.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +131,40 @@ S1 to S5 from a second reading of the plan.
      - The open-frame flag is cleared only when both resets are asserted
        together; after a reset the abort word is sent first.
      - bench run ``resets``
+   * - T1
+     - The engine text gives a tweak one loop slot per 32 blocks, but a
+       16-byte frame at block position 31 encrypts two tweaks for one
+       block.
+     - medium
+     - One slot for each data unit that a frame touches, and one more when
+       its last block lies at position 24 to 31.
+     - ``make straddle-rate`` (frames that start at position 31)
+   * - T2
+     - A maximum-size frame at position 21 touches five data units yet
+       encrypts six tweaks, which the stated reason (six units when it
+       starts late) does not give.
+     - low
+     - The text gives five or six units (six from position 29) and counts
+       the tweak started for a unit that the frame never reaches.
+     - bench run ``workload`` (maximum-size frames at line rate)
+   * - T3
+     - "From block 24 on" read as a count within the frame would start a
+       512-byte frame's next tweak at offset 128 only at the boundary, a
+       wait of 28 cycles.
+     - low
+     - The rule counts the block position within the data unit, and applies
+       only to a frame that holds no further base.
+     - bench runs ``random`` and ``engine_edges`` (frames from any offset)
+   * - T4
+     - The straddle rates of 10.191 and 10.464 Gb/s count MAC words at
+       4.705 ns, where the section's other rates are block and line rates.
+     - low
+     - The section says that those rates count every 64-bit MAC word
+       accepted.
+     - ``make straddle-rate``
+   * - T5
+     - With one entry point an operation at S = 3 takes five trips of six
+       cycles, so one completes every 5 cycles, not 14/3.
+     - medium
+     - ceil(14/S) cycles, 7 at S = 2 and 5 at S = 3.
+     - not built: S = 2

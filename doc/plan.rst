@@ -105,17 +105,21 @@ the sizing parameter (``ROUND_UNITS``), planned at 2 and accepted at 2 or
 3. Every operation in the loop carries its own 128-bit state, 256-bit key
 state, tweak and direction, so tweak encryptions (always encrypt, key K2)
 and data blocks (encrypt or decrypt, key K1) mix freely. AES-256 has 14
-rounds, so an operation completes every 14/S cycles. One combined round
+rounds, and every operation enters at unit 0, so an operation completes
+every ceil(14/S) cycles (7 at S = 2 and 5 at S = 3). One combined round
 does not close in one cycle at the slow corner with margin, so each round
 unit has two register stages, cut inside the S-box after the inverse of
-the GF(2^4) determinant. An operation therefore takes 28 cycles, 2S operations are in
-flight, and the throughput is unchanged.
+the GF(2^4) determinant. An operation therefore takes 28 cycles at S = 2
+(30 at S = 3), 2S operations are in flight, and the throughput is
+unchanged.
 
 Decryption starts from the decrypt schedule start (round keys 13 and 14)
 and runs the key expansion backward, so no expanded schedule is stored.
 The tweak of a data unit, AES-256-Enc(K2, i), takes one slot of the loop
-per 32 blocks. ``fpe_gf_mul`` multiplies it by alpha^j for a frame that
-starts inside a data unit, and by alpha for each following block.
+for each data unit that a frame touches, and one more when the frame's
+last block lies at position 24 to 31 of its unit (see Throughput).
+``fpe_gf_mul`` multiplies it by alpha^j for a frame that starts inside a
+data unit, and by alpha for each following block.
 
 Throughput
 ~~~~~~~~~~
@@ -139,20 +143,29 @@ At S = 2 one operation completes every 7 ns, which is 18.3 Gb/s of
    * - short, 16-byte payload
      - 6
      - 28.2 ns
-     - 1 block and 1 tweak
-     - 14 ns
+     - 1 block and 1 or 2 tweaks
+     - 14 or 21 ns
 
-A maximum-size payload spans at most six data units when it starts late
-in one. The engine needs 77% of the link time on maximum-size frames and
-half of it on short ones, so it keeps line rate if lookups and tweaks
-overlap the previous frame's blocks.
+A maximum-size payload touches six data units when it starts at block
+position 29 or later of one, and five otherwise. It needs at most six
+tweaks wherever it starts, counting the one started for a unit that it
+never reaches. The engine needs 77% of the link time on maximum-size
+frames and half to three quarters of it on short ones, so it keeps line
+rate if lookups and tweaks overlap the previous frame's blocks.
 
 A short frame that crosses a data unit boundary needs a second tweak
-inside the frame. Each descriptor slot holds one tweak base, so that tweak
-starts only when the first has been loaded, and such frames fall behind
-the link: 48-byte frames starting 16 bytes ahead of a boundary are accepted
-at 10.191 Gb/s of 10.464 offered with three MAC words between frames (run
-B2). A second tweak base for each slot would remove the wait.
+inside the frame, and a tweak takes 28 cycles in the loop. Each descriptor
+slot therefore holds two tweak bases. A frame that starts in the last
+quarter of a data unit (block position 24 to 31) has the next unit's
+tweak encrypted before it starts, beside its first. A running frame that
+holds no further base starts its next unit's tweak when its next block
+lies at position 24 or later of the unit. The tweak started for a unit
+that the frame never reaches is wasted, which the table counts. The rates
+that follow count every MAC word of 64 bits between the first and the last
+word accepted. With one base for each slot, 48-byte frames starting 16 bytes
+ahead of a boundary were accepted at 10.191 Gb/s of 10.464 offered with
+three MAC words between frames (run B2); with two they are accepted as
+offered (run B3).
 
 Lookup and context update
 -------------------------

@@ -190,9 +190,14 @@ module fpe_xts #(
   logic [4:0]   desc_block      [2];
   logic [255:0] desc_data_key   [2];
   logic [255:0] desc_tweak_key  [2];
-  logic [1:0]   base_state      [2];
-  logic [127:0] base_value      [2];
-  logic         base_discard    [2];
+  logic [1:0]   base_state      [2][2];
+  logic [127:0] base_value      [2][2];
+  logic         base_discard    [2][2];
+  logic         issue_entry     [2];
+  logic         arrive_entry    [2];
+  logic         load_entry      [2];
+  logic         bases_none      [2];
+  logic         bases_full      [2];
   logic         desc_head;
   logic         desc_tail;
   logic         head;
@@ -213,16 +218,25 @@ module fpe_xts #(
 
   assign slot_free = !(mid_valid[ROUND_UNITS-1] && !mid_final[ROUND_UNITS-1]);
 
-  // Tweak encryptions go first. The tweak of the running frame's next data
-  // unit is started from block 24 on, so short frames rarely encrypt a tweak
-  // that they never use, and at once when the frame is waiting without one.
+  // Tweak encryptions go first, and each slot holds two tweak bases. A frame
+  // that starts in the last quarter of a data unit gets the next unit's base
+  // before it starts, so a short frame across a unit boundary does not wait
+  // a whole tweak encryption at the boundary. The running frame starts its
+  // next unit's tweak from block 24 on, so short frames rarely encrypt a
+  // tweak that they never use.
+  logic head_loaded;
+  logic head_near;
+  logic other_near;
   logic head_wants_tweak;
   logic other_wants_tweak;
   logic issue_tweak;
   logic issue_slot;
 
-  assign head_wants_tweak = desc_valid[head] && base_state[head] == BASE_EMPTY && (!active || !tweak_valid || block_index[4:3] == 2'b11);
-  assign other_wants_tweak = desc_valid[other] && base_state[other] == BASE_EMPTY;
+  assign head_loaded = active && tweak_valid;
+  assign head_near = active ? block_index[4:3] == 2'b11 : desc_block[head][4:3] == 2'b11;
+  assign other_near = desc_block[other][4:3] == 2'b11;
+  assign head_wants_tweak = desc_valid[head] && (head_loaded ? bases_none[head] && head_near : bases_none[head] || head_near && !bases_full[head]);
+  assign other_wants_tweak = desc_valid[other] && (bases_none[other] || other_near && !bases_full[other]);
   assign issue_tweak = slot_free && (head_wants_tweak || other_wants_tweak);
   assign issue_slot = head_wants_tweak ? head : other;
 
@@ -245,14 +259,14 @@ module fpe_xts #(
   assign admit = in_valid && in_ready;
   assign frame_accept = frame_valid && frame_ready;
   assign frame_start = desc_valid[head] && !active;
-  assign reload = active && !tweak_valid && base_state[head] == BASE_READY;
+  assign reload = active && !tweak_valid && base_state[head][load_entry[head]] == BASE_READY;
   assign frame_done = admit && in_last;
 
   fpe_gf_mul u_gf_mul (
     .clk      (clk),
     .rst_n    (rst_n),
     .load     (reload),
-    .base     (base_value[head]),
+    .base     (base_value[head][load_entry[head]]),
     .exponent (block_index),
     .step     (admit),
     .tweak    (tweak)
@@ -321,41 +335,76 @@ module fpe_xts #(
         desc_tweak_key[slot] <= frame_tweak_key;
       end else if (free_here) begin
         desc_valid[slot] <= 1'b0;
-      end else if (reload_here) begin
+      end else if (issue_here) begin
         desc_unit[slot][31:0] <= desc_unit[slot][31:0] + 32'd1;
         desc_unit[slot][63:32] <= desc_unit[slot][63:32] + 32'(desc_carry[slot]);
         desc_carry[slot] <= desc_unit[slot][31:0] == 32'hffff_fffe;
       end
     end
 
-    // A slot freed while its tweak is in the loop drops that result when it
-    // returns, since the slot may already hold the next frame.
+    // Tweak results return in the order of issue, so the entries of a slot
+    // are written and loaded in turn.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        base_state[slot] <= BASE_EMPTY;
-        base_discard[slot] <= 1'b0;
-      end else if (free_here) begin
-        base_state[slot] <= BASE_EMPTY;
-        base_discard[slot] <= base_state[slot] == BASE_PENDING && !arrive_here;
+        issue_entry[slot] <= 1'b0;
+        arrive_entry[slot] <= 1'b0;
+        load_entry[slot] <= 1'b0;
       end else begin
-        if (arrive_here) begin
-          base_discard[slot] <= 1'b0;
+        if (issue_here) begin
+          issue_entry[slot] <= !issue_entry[slot];
         end
-        if (arrive_here && !base_discard[slot]) begin
-          base_state[slot] <= BASE_READY;
-        end else if (issue_here) begin
-          base_state[slot] <= BASE_PENDING;
+        if (arrive_here) begin
+          arrive_entry[slot] <= !arrive_entry[slot];
+        end
+        if (free_here) begin
+          load_entry[slot] <= issue_entry[slot];
         end else if (reload_here) begin
-          base_state[slot] <= BASE_EMPTY;
+          load_entry[slot] <= !load_entry[slot];
         end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        base_value[slot] <= '0;
-      end else if (arrive_here && !base_discard[slot]) begin
-        base_value[slot] <= exit_value;
+    assign bases_none[slot] = base_state[slot][0] == BASE_EMPTY && base_state[slot][1] == BASE_EMPTY;
+    assign bases_full[slot] = base_state[slot][0] != BASE_EMPTY && base_state[slot][1] != BASE_EMPTY;
+
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+      logic issue_entry_here;
+      logic arrive_entry_here;
+      logic reload_entry_here;
+
+      assign issue_entry_here = issue_here && issue_entry[slot] == entry;
+      assign arrive_entry_here = arrive_here && arrive_entry[slot] == entry;
+      assign reload_entry_here = reload_here && load_entry[slot] == entry;
+
+      // A slot freed while its tweak is in the loop drops that result when
+      // it returns, since the slot may already hold the next frame.
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          base_state[slot][entry] <= BASE_EMPTY;
+          base_discard[slot][entry] <= 1'b0;
+        end else if (free_here) begin
+          base_state[slot][entry] <= BASE_EMPTY;
+          base_discard[slot][entry] <= base_state[slot][entry] == BASE_PENDING && !arrive_entry_here;
+        end else begin
+          if (arrive_entry_here) begin
+            base_discard[slot][entry] <= 1'b0;
+          end
+          if (arrive_entry_here && !base_discard[slot][entry]) begin
+            base_state[slot][entry] <= BASE_READY;
+          end else if (issue_entry_here) begin
+            base_state[slot][entry] <= BASE_PENDING;
+          end else if (reload_entry_here) begin
+            base_state[slot][entry] <= BASE_EMPTY;
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          base_value[slot][entry] <= '0;
+        end else if (arrive_entry_here && !base_discard[slot][entry]) begin
+          base_value[slot][entry] <= exit_value;
+        end
       end
     end
   end
