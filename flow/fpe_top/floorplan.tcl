@@ -57,13 +57,31 @@ if {$core_height < $least_height} {
 # The core's top edge also lies on the 48 nm M4 pitch, since the SRAMs
 # abut it and their pins meet M4 tracks only then (run T6 found no access to
 # any SRAM pin); that takes a row count of 8k + 4.
+# Of the grid points around the exact core, the smallest that stays at or
+# under 52% is taken. Rounding both sides up took the top to 51.6% and past
+# the die outline held since the RTL freeze once the partition had grown.
 set margin 1.08
-set core_width [expr {ceil($core_width / 0.432) * 0.432}]
-set rows [expr {int(ceil($core_height / 0.27 - 1e-9))}]
+set rows [expr {int(floor($core_height / 0.27 + 1e-9))}]
 while { (1080 + 270 * $rows) % 48 != 0 } {
-  incr rows
+  incr rows -1
 }
-set core_height [expr {$rows * 0.27}]
+set chosen {}
+foreach width [list [expr {floor($core_width / 0.432 + 1e-9) * 0.432}] [expr {ceil($core_width / 0.432 - 1e-9) * 0.432}]] {
+  foreach count [list $rows [expr {$rows + 8}]] {
+    set height [expr {$count * 0.27}]
+    if { $width < $least_width || $height < $least_height } {
+      continue
+    }
+    set fill [expr {($cell_area + $sram_area) / ($width * $height - 4 * $partition_width * $partition_height)}]
+    if { $fill <= $utilization && ($chosen eq {} || $width * $height < [lindex $chosen 0] * [lindex $chosen 1]) } {
+      set chosen [list $width $height]
+    }
+  }
+}
+if { $chosen eq {} } {
+  set chosen [list [expr {ceil($core_width / 0.432 - 1e-9) * 0.432}] [expr {($rows + 8) * 0.27}]]
+}
+lassign $chosen core_width core_height
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]

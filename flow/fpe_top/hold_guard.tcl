@@ -2,22 +2,18 @@
 # Sourced by flow/fpe_top/pre_global_route.tcl and flow/fpe_top/eco.tcl,
 # after flow/scripts/hold_fix.tcl. Both repairs call hold_repair_top.
 #
-# 1. Off the clock tree. flow/scripts/hold_fix.tcl walks every pin of an
-# endpoint's hold path, and with propagated clocks the path runs on from
-# the launching register through its clock tree to the clock port. There
-# only the gate and register clock pins read is_clock 1, so where a tree
-# buffer's input had the most setup slack of the path, the hold buffer went
-# into the tree. In run T12 the global route stage put two buffers
-# (grt_hold_524 and grt_hold_523) between the leaf gate _58981_ and its
-# tree, which clocked its 24 registers (u_ctx2.wait_*) 25 ps after every
-# other top register at the slow corner and took the block-wide skew to
-# 100.1 ps against 100; run T11 had one buffer there. A buffer in a common
-# launch and capture branch does nothing for hold either. The partition
-# keeps the script as its signed-off runs used it; at the top,
-# insert_buffer and replace_cell refuse, while hold_fix runs, a pin or a
-# cell on a net that the tree builder marked as a clock (signal type
-# CLOCK), and the refusals are counted. An endpoint so refused is left to
-# the ECO's repair_timing -hold, which never buffers a clock net.
+# 1. Off the clock tree. With propagated clocks a hold path runs on from
+# the launching register through its clock tree to the clock port. In run
+# T12 flow/scripts/hold_fix.tcl, which then walked every pin of the path,
+# put two buffers (grt_hold_524 and grt_hold_523) between the leaf gate
+# _58981_ and its tree, which clocked its 24 registers (u_ctx2.wait_*) 25
+# ps after every other top register at the slow corner and took the
+# block-wide skew to 100.1 ps against 100. The script now stops its walk at
+# the launching register's clock pin. The guard stays as well: while
+# hold_fix runs, insert_buffer and replace_cell refuse a pin or a cell on a
+# net that the tree builder marked as a clock (signal type CLOCK), and the
+# refusals are counted. An endpoint so refused is left to the ECO's
+# repair_timing -hold, which never buffers a clock net.
 #
 # 2. The partitions' earliest outputs. A partition's timing view holds one
 # arc per output for both limits, and write_timing_model fills it from the

@@ -30,14 +30,23 @@ proc hold_fix { margin prefix { rounds 12 } } {
         if { [$pin is_top_level_port] } {
           continue
         }
+
+        # With propagated clocks the path begins at the clock port and runs
+        # through the launching register's tree, where a buffer would skew
+        # the tree and does nothing for a common branch (run T12: two below
+        # one leaf gate). A clock pin starts the list again, so only the
+        # data path after the last one counts.
+        if { [get_property $pin direction] eq "input" && [get_property $pin is_clock] } {
+          set cells {}
+          set inputs {}
+          continue
+        }
         set master [get_property [$pin instance] ref_name]
         if { [get_property $pin direction] eq "output" } {
           if { ![regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram|fpe_port)} $master] } {
             lappend cells [get_full_name [$pin instance]]
           }
-        } elseif { [get_property $pin direction] eq "input" && ![get_property $pin is_clock] } {
-          # the launching register's clock pin ends the path too; a buffer
-          # there would skew the tree (run T8: 58 of 2,421 buffers)
+        } elseif { [get_property $pin direction] eq "input" } {
           lappend inputs [list [get_full_name $pin] [get_property $pin slack_max]]
         }
       }
