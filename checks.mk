@@ -35,8 +35,6 @@ four-state:
 gate-mutants:
 	python3 tests/gate_mutants/gate_mutants.py --work $(CHECKS_WORK)/gate_mutants --jobs 4
 
-# Short frames that cross a data unit boundary, against the offered load. It
-# fails on the current RTL and stands in signoff/pending, so neither make
-# signoff nor CI runs it.
+# short frames across a data unit boundary against the offered load
 straddle-rate:
 	python3 tests/straddle_rate/straddle_rate.py --work $(CHECKS_WORK)/straddle_rate --jobs 4

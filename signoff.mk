@@ -12,7 +12,7 @@ SRAM_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SRAM_LIBS := $(SRAM_LIB_DIR)/fakeram7_256x256.lib $(SRAM_LIB_DIR)/fakeram7_64x256.lib
 
 SIGNOFF_CHECKS := signoff-port signoff-top trunk-report flat-timing targets-port targets-top \
-  scan-shift-port-final scan-shift-top-final gate-mutants
+  scan-shift-port-final scan-shift-top-final gate-mutants straddle-rate
 .PHONY: signoff $(SIGNOFF_CHECKS)
 signoff:
 	@start=$$(date +%s); \

@@ -153,9 +153,9 @@ clean-top:
 # The partition's own checks run beside the top's views and synthesis.
 ci:
 	$(MAKE) -j2 ci-signoff port-place
-	$(MAKE) -j4 check-floorplan port-early check-floorplan-top top-early four-state gate-mutants \
+	$(MAKE) -j4 check-floorplan port-early check-floorplan-top top-early four-state gate-mutants straddle-rate \
 	  PORT_EARLY=build/ci/port-early TOP_EARLY=build/ci/top-early PORT_VIEW_STAGE=cts
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"
 
 # the bench, its mutants and coverage (from the RTL freeze on), beside the partition's flow
 .PHONY: ci-signoff
