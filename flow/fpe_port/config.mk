@@ -98,8 +98,8 @@ export TEST_TREE_FANOUT = 24
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_route.tcl
 
 # eco
-# The timing ECO after detailed route (flow/scripts/eco.tcl) repairs hold
-# to this margin in ps with the routed wires' parasitics. Sign-off's hold
+# The timing ECO after detailed route (flow/scripts/eco.tcl) repairs setup
+# and then hold to this margin in ps with the routed wires' parasitics. Sign-off's hold
 # at the fast corner read up to 6 ps apart from the flow's, and hold inside
 # the partition reads a few ps worse in flat timing than alone.
 export ECO_HOLD_MARGIN = 10
