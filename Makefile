@@ -20,9 +20,9 @@ PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # SKIP_ANTENNA_REPAIR_POST_DRT changes run time only: ASAP7 has no antenna
 # rules, and the repair after detailed route found nothing to mend but
 # spent over 20 minutes on the partition (run R1). Detailed route gives the
-# same result only at the same thread count (PORT_THREADS), so each run
-# record names its count.
-PORT_THREADS ?= 4
+# same result only at the same thread count, so the default is the count of
+# the partition's run of record (R6), and each run record names its count.
+PORT_THREADS ?= 12
 PORT_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PORT_CONFIG) WORK_HOME=$(PORT_WORK) NUM_CORES=$(PORT_THREADS) \
   'DONT_USE_CELLS=$(PORT_DONT_USE)' SKIP_ANTENNA_REPAIR_POST_DRT=1
@@ -89,16 +89,30 @@ $(PORT_STAMPS)/cts-$(PORT_CTS_HASH): | $(PORT_STAMPS)/place-$(PORT_PLACE_HASH)
 	touch $@
 
 $(PORT_STAMPS)/route-$(PORT_ROUTE_HASH): | $(PORT_STAMPS)/cts-$(PORT_CTS_HASH)
-	rm -f $(PORT_STAMPS)/route-* $(PORT_STAMPS)/final-*
+	rm -f $(PORT_STAMPS)/route-* $(PORT_STAMPS)/swap-* $(PORT_STAMPS)/final-* $(PORT_RESULTS)/5_route_unswapped.odb
 	$(PORT_ORFS) do-route
+	touch $@
+
+# setup ECO by threshold voltage on the routed database
+# The step reads the route stage's database, kept aside at its first run,
+# and writes 5_route.odb, so it gives the same result when it runs again.
+PORT_SWAP_HASH := $(call content_hash,$(PORT_ROUTE_HASH),flow/scripts/vt_swap.tcl)
+.PHONY: port-swap
+port-swap: $(PORT_STAMPS)/swap-$(PORT_SWAP_HASH)
+$(PORT_STAMPS)/swap-$(PORT_SWAP_HASH): | $(PORT_STAMPS)/route-$(PORT_ROUTE_HASH)
+	rm -f $(PORT_STAMPS)/swap-* $(PORT_STAMPS)/final-*
+	[ -f $(PORT_RESULTS)/5_route_unswapped.odb ] || cp $(PORT_RESULTS)/5_route.odb $(PORT_RESULTS)/5_route_unswapped.odb
+	$(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_swap \
+	  SWAP_IN=5_route_unswapped.odb SWAP_OUT=5_route.odb
+	grep -q '^swap: done' $(PORT_WORK)/logs/asap7/fpe_port/base/5_4_swap.log
 	touch $@
 
 # fill, final report and GDS
 # The stages after routing read no file of their own beyond config.mk.
-PORT_FINAL_HASH := $(call content_hash,$(PORT_ROUTE_HASH),/dev/null)
+PORT_FINAL_HASH := $(call content_hash,$(PORT_SWAP_HASH),/dev/null)
 .PHONY: port-final
 port-final: $(PORT_STAMPS)/final-$(PORT_FINAL_HASH)
-$(PORT_STAMPS)/final-$(PORT_FINAL_HASH): | $(PORT_STAMPS)/route-$(PORT_ROUTE_HASH)
+$(PORT_STAMPS)/final-$(PORT_FINAL_HASH): | $(PORT_STAMPS)/swap-$(PORT_SWAP_HASH)
 	rm -f $(PORT_STAMPS)/final-*
 	$(PORT_ORFS) do-finish do-gds
 	touch $@
