@@ -104,9 +104,9 @@ export TRUNK_GATE = ICGx5_ASAP7_75t_SL
 # latency by chains of delay buffers (flow/fpe_top/balance.tcl).
 # PORT_CORE_LATENCY is the middle of the partition's late latencies from its
 # core_clk pin to its registers at the slow corner in ps (trunk report of
-# run R3: 264.6 to 309.8).
+# run R6: 264.8 to 321.7).
 export TRUNK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
-export PORT_CORE_LATENCY = 287
+export PORT_CORE_LATENCY = 293
 # Each SRAM's clock pin gets a buffer of its own, fed from the tree so that
 # the pin is clocked about SRAM_CLOCK_LEAD ps ahead of its earliest input
 # register (design review R8).
