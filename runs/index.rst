@@ -291,6 +291,26 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - n/a
      - n/a
      - `bench_2`_
+   * - B3
+     - both
+     - RTL: two tweak bases for each descriptor slot; bench, straddle rate 10.469 of 10.464 Gb/s, mutants on the new RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `bench_3`_
+   * - R6
+     - fpe_port
+     - GDS and full sign-off, on B3's RTL, from synthesis: OPEN, mutants only (tool row); setup ECO in the route stage and a threshold swap step
+     - +11.1 (sign-off)
+     - 0
+     - +1.5 FF, +32.6 SS
+     - 0
+     - 0 (deck and router)
+     - 9,590
+     - `port_route_r6`_
 
 .. _port_place_1: port_place_1.rst
 .. _port_place_2: port_place_2.rst
@@ -316,3 +336,5 @@ otherwise. Area is standard-cell area without fill, taps or macros.
 .. _top_route_t12: top_route_t12.rst
 .. _top_route_t13: top_route_t13.rst
 .. _bench_2: bench_2.rst
+.. _bench_3: bench_3.rst
+.. _port_route_r6: port_route_r6.rst

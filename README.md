@@ -13,23 +13,20 @@ gates and seven SRAM macros along the north edge.
 
 ![fpe_top routed](runs/fpe_top_final.png)
 
-The partition `fpe_port` after routing, fill and GDS (run R4; R5, which
-is signed off, redid it from the clock tree on the same placement):
+The partition `fpe_port` after routing, fill and GDS (run R6):
 
 ![fpe_port routed](runs/fpe_port_final.png)
 
-The partition is signed off: run R5 is SIGNOFF PASS, with every check of
-`signoff run` passed and its figures recorded in runs/signoff.csv. The
-design as a whole is not signed off. The top (run T13, on R5's views) is
-routed to GDS with the project's own clock trunk and passes every check of
-`signoff run` but one, the mutant check, which stays open on a fault of the
-check itself (its proof is cut at 20 s of CPU at this size; see Status):
-setup +4.2 ps at SS, hold met at every corner and mode, no slew, clock slew
-or DRC miss, the trunk's targets met, and every own check passed, flat
-timing across the hierarchy included. Its figures are recorded in
-runs/signoff.csv. One weakness of function stays open as well: on short
-frames that cross a data unit boundary the engine falls behind the link
-(`make straddle-rate`; see Status).
+The design is not signed off. The RTL changed once after the freeze: each
+descriptor slot of the XTS engine now holds two tweak bases, so that short
+frames which cross a data unit boundary keep line rate (record B3, `make
+straddle-rate`). The partition on that RTL, run R6, is routed to GDS and
+passes every check of `signoff run` but the mutant check, which stays open
+on a fault of the check itself (its proofs are cut at 20 s of CPU; see
+Status). The top of record, T13, was built on the partition before the
+change (R5) and passes every check but the same one. It has not yet been
+built on R6. The top's figures below are T13's, and they hold for R5's
+partition only.
 
 ## Documents
 
@@ -44,34 +41,35 @@ frames that cross a data unit boundary the engine falls behind the link
 
 Figures name the run that made them (runs/index.rst). Slack is at the slow
 corner, hold at the fast corner, both from `signoff run` on the routed
-level unless marked otherwise. R5 is the current partition, T13 the top on
-R5's views. T13 keeps T12's synthesis, placement and tree.
+level unless marked otherwise. R6 is the current partition. T13 is the top
+of record, built on R5's views before the RTL change of B3, and keeps
+T12's synthesis, placement and tree.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| core clock, partition | 1.000 GHz | setup met at every corner (SS +0.45 ps, on cfg_enable to enable_core) | R5 |
+| core clock, partition | 1.000 GHz | setup met at every corner (SS +11.1 ps, TT +60.3 ps, FF +84.7 ps, on cfg_enable to enable_core) | R6 |
 | core clock, top | 1.000 GHz | setup met at every corner (SS +4.2 ps, TT +212.1 ps, FF +332.4 ps); flat timing +4.2 ps | T13 |
-| mac_clk | 212.5 MHz +100 ppm | met at both levels | R5, T13 |
+| mac_clk | 212.5 MHz +100 ppm | met at both levels | R6, T13 |
 | ring_clk | 100 MHz | met, the inputs' hold counted from 230 ps ahead of the mean ring_clk arrival (design review S2) | T13 |
-| hold | no violation | partition: met (FF +3.6 ps, SS +36.4 ps); top: met at every corner and mode (FF +10.4 ps, SS +39.7 ps, TT +21.6 ps); flat: func fast +7.5 ps, func slow +20.4 ps, shift +12.9 ps fast | R5, T13 |
-| throughput per port | 13.598 Gb/s or more | 13.604 Gb/s (lowest port) | B1, R5 |
+| hold | no violation | partition: met (FF +1.5 ps, SS +32.6 ps, TT +12.2 ps); top: met at every corner and mode (FF +10.4 ps, SS +39.7 ps, TT +21.6 ps); flat (on R5): func fast +7.5 ps, func slow +20.4 ps, shift +12.9 ps fast | R6, T13 |
+| throughput per port | 13.598 Gb/s or more | 13.604 Gb/s (lowest port); 48-byte frames across a data unit boundary accepted as offered (10.469 of 10.464 Gb/s with a three-word gap) | B3, R6 |
 | lookup, request to last beat | 10 core cycles or less | 8 cycles, assertion in `fpe_ctx_pipe` | B1 |
-| partition cells (estimate) | about 27,000 | 46,172 logic cells at synthesis (S = 2); 56,834 placed | R5 |
+| partition cells (estimate) | about 27,000 | 47,282 logic cells at synthesis (S = 2); 57,924 placed | R6 |
 | top's own cells (estimate) | about 15,000 | 31,895 logic cells at synthesis | T10 |
-| utilization | 52% at floorplan | partition 52%, top 51.7% at floorplan; partition 60.9% final | R5, T10 |
+| utilization | 52% at floorplan | partition 52.0%, top 51.7% at floorplan; partition 60.9% final | R6, T10 |
 | die | about 1.2 times as wide as tall | 358.1 x 299.2 um (1.20), 107,138 um2 | T10 |
 | channels between partitions | 12 um or less | 7.99 to 8.04 um | T13 |
-| SLVT share | 35% or less | partition 3.8%, top 4.3% | R5, T13 |
-| core_clk inside the partition | 350 ps or less, skew 80 ps or less | 257.7 to 307.4 ps pin to register at SS, skew 49.7 ps (trunk report, partition part) | R5 |
-| mac_clk | 350 ps or less, skew 80 ps or less | 250.7 ps port to register, skew 19.4 ps | T13, R5 |
+| SLVT share | 35% or less | partition 4.6%, top 4.3% | R6, T13 |
+| core_clk inside the partition | 350 ps or less, skew 80 ps or less | 264.8 to 321.7 ps pin to register at SS, skew 56.9 ps (trunk report, partition part) | R6 |
+| mac_clk | 350 ps or less, skew 80 ps or less | 250.7 ps port to register, skew 19.4 ps (on R5); R6's partition part 198.3 to 237.0 ps | T13, R6 |
 | core_clk to partition pin | 250 ps or less | 230.5, 224.1, 216.3 and 222.2 ps: met | T13 |
 | block-wide skew, gated share | 100 ps, 95% | skew 74.1 ps slow, 90.8 ps fast: met; 99.2% behind a regional gate; no hold-repair buffer on a clock net | T13 |
 | SRAM clock ahead of its registers | about 50 ps (R8) | 51.4 to 67.7 ps ahead of the earliest input register at the tree step (T12's tree, which T13 keeps) | T12 |
-| gate enables | setup and hold met, no exception | met: partition gates +7.7 ps, regional gates +333.3 ps, the top's 282 leaf gates +31.3 ps setup at the slow corner | T13 |
-| routing layers | M1-M6 partition, M1-M7 top | no signal above M6 or M7 | R5, T13 |
-| static IR drop | 0.5% partition, 1.5% top | partition 0.389%, top 0.713% | R5, T13 |
-| power | none stated | partition 18.34 mW, top 134.5 mW at TT on the workload | R5, T13 |
-| DRC, LVS | clean | 0 markers at both levels (258 rules); LVS by trace passes at both levels (the kit has no deck) | R5, T13 |
+| gate enables | setup and hold met, no exception | met: partition gates +15.2 ps (R6), regional gates +333.3 ps, the top's 282 leaf gates +31.3 ps setup at the slow corner | T13 |
+| routing layers | M1-M6 partition, M1-M7 top | no signal above M6 or M7 | R6, T13 |
+| static IR drop | 0.5% partition, 1.5% top | partition 0.458% (VDD), 0.404% (VSS); top 0.713% | R6, T13 |
+| power | none stated | partition 18.53 mW, top 134.5 mW (on R5) at TT on the workload | R6, T13 |
+| DRC, LVS | clean | 0 markers at both levels (258 rules); LVS by trace passes at both levels (the kit has no deck) | R6, T13 |
 
 The sizing parameter S (round units of the XTS engine, `ROUND_UNITS`) is
 2, the setting nearest the partition estimate. The true sizes are above.
@@ -80,13 +78,38 @@ The sizing parameter S (round units of the XTS engine, `ROUND_UNITS`) is
 
 RTL freeze: commit 92787b2 ("RTL freeze: coverage joins CI"). From then on
 an RTL change needs a reason from a report, a review finding or a failing
-test. The RTL is unchanged since the first layout pass.
+test. One change followed, with `make straddle-rate` failing as its
+reason: commit 6d03bfe gives each descriptor slot of `fpe_xts` a second
+tweak base (record B3). Short frames that start in the last quarter of a
+data unit now have the next unit's tweak before they start, and 48-byte
+frames across a boundary are accepted as offered (10.469 of 10.464 Gb/s,
+against 10.191 before). The bench, coverage, the four-state run and the
+held-open gate mutants pass on the new RTL, and the check now runs in CI
+and `make signoff`. The plan's engine sections were read again after the
+change (design review, T1 to T5).
 
-Both levels have been routed, streamed to GDS and run through `signoff
-run` with every check: the partition in R5 (signed off) and the top in
-T13, on R5's views.
+The partition was built again from synthesis on that RTL (run R6,
+runs/port_route_r6.rst). At 52% its outline grew to 83.16 x 196.56 um, and
+the top's floorplan now takes the smallest grid point at or under 52%, so
+that the top's die stays inside the outline held since the freeze (108,562
+um2 against 108,600, checked by `make check-floorplan-top` on the new
+partition; rounding both sides up gave 108,692). R6's route stage repairs
+setup as well as hold on the routed wires, and a scripted step after it
+(flow/scripts/vt_swap.tcl) swaps cells on failing paths to a faster
+threshold voltage without touching a wire; R6 needed no swap. R6 passes
+every check of `signoff run` but the mutant check (SIGNOFF OPEN, 25
+passed): setup +11.1 ps and hold +1.5 ps, both on `cfg_enable` into
+`enable_core`, IR drop 0.458%, DRC 0, power 18.53 mW. The new sites in
+`fpe_xts` moved two mutants of the check's draw, and it reads 25 of 30
+against a bar of 26; its proofs are cut at 20 s of CPU with empty logs, as
+at the top, and each survivor changes no output that the specification
+defines (records B2 and B3). The top has not been built on R6 yet.
 
-The partition is signed off (run R5, SIGNOFF PASS, 26 checks). R5 redid
+The partition before the change, R5, was signed off (SIGNOFF PASS, 27 of
+30 mutants), and the top T13 was built on it. Both are described below as
+they ran.
+
+R5 was signed off (SIGNOFF PASS, 26 checks). R5 redid
 R4 from the clock tree: the tree step repairs the nets behind the test
 controls with their case analysis lifted (R4's `test_mode` net ran at 0.385
 ns of slew), and the ECO after detailed route repairs hold to a 10 ps
@@ -153,10 +176,10 @@ passes; the scan ports count from the mean clock arrival and are timed in
 function mode. The run with `--record` wrote T13's figures to
 runs/signoff.csv.
 
-Two weaknesses stay. The partition's repair script still walks the launch
-clock path; the guard keeps it off the tree at the top only, and R5's
-clock nets carry no repair cell (0 counted), but the partition's next run
-should stop the walk in the script. And the top's sign-off times the
+Two weaknesses stood. The repair script walked the launch clock path; the
+guard kept it off the tree at the top, and R5's clock nets carry no repair
+cell (0 counted). The script now stops its walk at the launching
+register's clock pin (R6, 0 repair cells on clock nets). And the top's sign-off times the
 partitions by their views, whose single arcs read boundary hold about
 11.5 ps better than flat timing; flat timing (`make flat-timing`) is the
 check of those paths.
@@ -186,19 +209,13 @@ sign-off run on the new bench is SIGNOFF PASS again, with the abort-event
 mutant caught (27 of 30).
 
 Measuring short frames for one of those survivors showed a weakness of
-the engine. With three MAC words between frames, 48-byte frames that start
-16 bytes ahead of a data unit boundary are accepted at 10.191 Gb/s of
-10.464 offered, while the same frames from a boundary keep up (10.469);
-without a gap, as the throughput target counts, they read 10.191 and 13.094
-Gb/s (`make straddle-rate`, tests/straddle_rate). A descriptor slot of
-`fpe_xts` holds one tweak base, so the second data unit's tweak is
-encrypted only after the first has been loaded, and the blocks after the
-boundary wait for it. The workload's maximum-size and 16-byte frames, the
-cases that the plan's throughput table covers, keep line rate (13.604
-Gb/s). The fix, a second tweak base for each slot, is an RTL change that
-needs new runs of both levels from synthesis, so it stands in
-signoff/pending as `straddle_rate`, and neither CI nor `make signoff` runs
-the check.
+the engine, which B3 fixed. With three MAC words between frames, 48-byte
+frames that start 16 bytes ahead of a data unit boundary were accepted at
+10.191 Gb/s of 10.464 offered, because a descriptor slot held one tweak
+base and the blocks after the boundary waited for the second unit's tweak
+(`make straddle-rate`, tests/straddle_rate). Without a gap, 48-byte frames
+read 13.09 Gb/s from either start against 13.60 offered; the throughput
+target's workload reads 13.604 Gb/s.
 
 Every open item stands in signoff/pending with its figure.
 
@@ -217,25 +234,27 @@ make ci
 
 runs `signoff run signoff/fpe_top.toml --only lock,design,bench,mutants,coverage`,
 the partition's flow through placement, `signoff run --early` on both
-levels, the floorplan checks of both levels, the four-state simulation and
-the held-open gate mutants, in about 25 minutes from a clean clone with an empty HOME. Further targets:
+levels, the floorplan checks of both levels, the four-state simulation,
+the held-open gate mutants and the straddle rate, in about 25 minutes from
+a clean clone with an empty HOME. Further targets:
 
 | Target | What it does |
 | --- | --- |
-| `make signoff` | both levels to GDS, then `signoff run` on each, the trunk report, flat timing, the target script, scan shift on the final databases and the held-open gate mutants; prints the time it took |
-| `make port-final`, `make top-final` | one level to GDS; `port-cts`, `port-route`, `top-cts`, `top-grt`, `top-route` stop earlier |
+| `make signoff` | both levels to GDS, then `signoff run` on each, the trunk report, flat timing, the target script, scan shift on the final databases, the held-open gate mutants and the straddle rate; prints the time it took |
+| `make port-final`, `make top-final` | one level to GDS; `port-cts`, `port-route`, `port-swap`, `top-cts`, `top-grt`, `top-route` stop earlier |
 | `make trunk-report` | clock insertion, skew, gating share, gate enables and hold-repair buffers on clock nets of both levels (tests/trunk_report.tcl, .py) |
 | `make flat-timing` | both netlists linked, each copy with the partition's parasitics, every mode and corner (tests/flat_timing.tcl) |
 | `make targets-port`, `make targets-top` | utilization, aspect, channels, SLVT share and routing layers (tests/targets.tcl) |
 | `make model-test` | reference model against FIPS 197 and IEEE 1619 vectors |
 | `make four-state` | four-state simulation of `fpe_top`, control outputs known after reset |
 | `make gate-mutants` | the bench on the RTL and on the mutants that hold a clock gate open, side by side, every output compared (tests/gate_mutants) |
-| `make straddle-rate` | back-to-back 48-byte frames from and across a data unit boundary, accepted against offered rate (tests/straddle_rate); fails on the current RTL |
+| `make straddle-rate` | back-to-back 48-byte frames from and across a data unit boundary, accepted against offered rate (tests/straddle_rate) |
 | `make scan-shift-port`, `make scan-shift-top` | shift through every scan chain of the newest database of the level |
 | `make check-floorplan`, `make check-floorplan-top` | placed design held to the floorplan targets |
 | `make picture-top`, `make picture-final` | layout pictures, drawn by flow/scripts/layout_picture.py |
 
-`make signoff` last ran whole on commit 01d0a25 with both levels' stages
+`make signoff` has not run whole on the RTL of B3, since the top has not
+been built on R6. It last ran whole on commit 01d0a25 with both levels' stages
 up to date (R5 and T13), in 3,426 s: SIGNOFF PASS for the partition (27
 passed), SIGNOFF OPEN for the top (29 passed, mutants open), and every own
 check passed (trunk report, flat timing in both modes at both corners, the
