@@ -49,7 +49,14 @@ set ::eco_setup_margin 15
 set ::eco_hold_margin $::env(ECO_HOLD_MARGIN)
 set ::eco_clock_slew 55
 set ::eco_clock_buffer BUFx12f_ASAP7_75t_L
-set ::eco_rounds 3
+# One round. In run T14 the second round's repair_design stopped on
+# RSZ-0074 (no global route to both pins of a net that round 1 had routed
+# again: _08136_, u_ctx2.wait_length[1][7]) after round 1 had left setup at
+# -9.4 ps on two endpoints and seven INVx1 RVT drivers of long nets up to
+# 348 ps of slew. What a round leaves goes to the threshold-voltage swap on
+# the routed database (make top-swap, flow/scripts/swap_eco.tcl), which
+# changes no wire.
+set ::eco_rounds 1
 source $::env(PROJECT_DIR)/flow/scripts/hold_fix.tcl
 source $::env(PROJECT_DIR)/flow/fpe_top/hold_guard.tcl
 source $::env(PROJECT_DIR)/flow/fpe_top/grt_settings.tcl

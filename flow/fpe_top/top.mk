@@ -101,11 +101,13 @@ TOP_CTS_HASH := $(call content_hash,$(TOP_PLACE_HASH),$(TOP_CTS_INPUTS))
 TOP_GRT_HASH := $(call content_hash,$(TOP_CTS_HASH),flow/fpe_top/pre_global_route.tcl flow/fpe_top/grt_settings.tcl flow/scripts/hold_fix.tcl \
   flow/fpe_top/hold_guard.tcl)
 TOP_ROUTE_HASH := $(call content_hash,$(TOP_GRT_HASH),flow/fpe_top/post_detail_route.tcl flow/fpe_top/eco.tcl)
-TOP_FINAL_HASH := $(call content_hash,$(TOP_ROUTE_HASH),flow/fpe_top/pre_final_report.tcl)
-.PHONY: top-cts top-grt top-route top-final
+TOP_SWAP_HASH := $(call content_hash,$(TOP_ROUTE_HASH),flow/scripts/swap_eco.tcl)
+TOP_FINAL_HASH := $(call content_hash,$(TOP_SWAP_HASH),flow/fpe_top/pre_final_report.tcl)
+.PHONY: top-cts top-grt top-route top-swap top-final
 top-cts: $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
 top-grt: $(TOP_STAMPS)/grt-$(TOP_GRT_HASH)
 top-route: $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
+top-swap: $(TOP_STAMPS)/swap-$(TOP_SWAP_HASH)
 top-final: $(TOP_STAMPS)/final-$(TOP_FINAL_HASH)
 
 $(TOP_STAMPS)/cts-$(TOP_CTS_HASH): | $(TOP_STAMPS)/place-$(TOP_PLACE_HASH)
@@ -122,12 +124,23 @@ $(TOP_STAMPS)/grt-$(TOP_GRT_HASH): | $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
 # detailed route, the top's ECO in the router's session
 # (flow/fpe_top/post_detail_route.tcl, flow/fpe_top/eco.tcl), fill
 $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH): | $(TOP_STAMPS)/grt-$(TOP_GRT_HASH)
-	rm -f $(TOP_STAMPS)/route-* $(TOP_STAMPS)/final-*
+	rm -f $(TOP_STAMPS)/route-* $(TOP_STAMPS)/swap-* $(TOP_STAMPS)/final-* $(TOP_RESULTS)/5_route_unswapped.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	grep -q '^eco done' $(TOP_WORK)/logs/asap7/fpe_top/base/5_2_route.log
 	touch $@
 
-$(TOP_STAMPS)/final-$(TOP_FINAL_HASH): | $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
+# slew and setup by threshold-voltage swaps on the routed database, with no
+# wire changed (flow/scripts/swap_eco.tcl); the route stage's database is
+# kept as 5_route_unswapped.odb
+$(TOP_STAMPS)/swap-$(TOP_SWAP_HASH): | $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
+	rm -f $(TOP_STAMPS)/swap-* $(TOP_STAMPS)/final-*
+	[ -f $(TOP_RESULTS)/5_route_unswapped.odb ] || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_unswapped.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/swap_eco.tcl RUN_LOG_NAME_STEM=5_4_swap \
+	  SWAP_IN=5_route_unswapped.odb SWAP_OUT=5_route.odb
+	grep -q '^swap: done' $(TOP_WORK)/logs/asap7/fpe_top/base/5_4_swap.log
+	touch $@
+
+$(TOP_STAMPS)/final-$(TOP_FINAL_HASH): | $(TOP_STAMPS)/swap-$(TOP_SWAP_HASH)
 	rm -f $(TOP_STAMPS)/final-*
 	$(TOP_ORFS) do-finish do-gds
 	touch $@
