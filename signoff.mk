@@ -27,13 +27,17 @@ signoff:
 	exit $$status
 
 # the machine's sign-off, one folder a level
+# SIGNOFF_PORT_ARGS and SIGNOFF_TOP_ARGS pass options such as --record to a
+# level's run.
+SIGNOFF_PORT_ARGS ?=
+SIGNOFF_TOP_ARGS ?=
 signoff-port: port-final
 	mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/fpe_port.toml --out $(SIGNOFF_WORK)/fpe_port 2>&1 | tee $(SIGNOFF_LOGS)/fpe_port.log
+	signoff run signoff/fpe_port.toml --out $(SIGNOFF_WORK)/fpe_port $(SIGNOFF_PORT_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/fpe_port.log
 
 signoff-top: top-final
 	mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/fpe_top.toml --out $(SIGNOFF_WORK)/fpe_top 2>&1 | tee $(SIGNOFF_LOGS)/fpe_top.log
+	signoff run signoff/fpe_top.toml --out $(SIGNOFF_WORK)/fpe_top $(SIGNOFF_TOP_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/fpe_top.log
 
 # clock trunk: insertion, skew, gating share and gate enables, slow and fast
 trunk-report: port-final top-final
