@@ -311,6 +311,16 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - 0 (deck and router)
      - 9,590
      - `port_route_r6`_
+   * - T14
+     - fpe_top
+     - GDS and full sign-off, on R6's views, from synthesis: OPEN, mutants (tool row) and levels (the partition's own OPEN verdict); one ECO round, then a threshold-voltage swap on the routed database; the top of record
+     - +5.4 (sign-off)
+     - 0
+     - met at every corner (flat: +8.1 FF)
+     - 0
+     - 0 (deck and router)
+     - 6,953
+     - `top_route_t14`_
 
 .. _port_place_1: port_place_1.rst
 .. _port_place_2: port_place_2.rst
@@ -335,6 +345,7 @@ otherwise. Area is standard-cell area without fill, taps or macros.
 .. _top_route_t11: top_route_t11.rst
 .. _top_route_t12: top_route_t12.rst
 .. _top_route_t13: top_route_t13.rst
+.. _top_route_t14: top_route_t14.rst
 .. _bench_2: bench_2.rst
 .. _bench_3: bench_3.rst
 .. _port_route_r6: port_route_r6.rst

@@ -6,8 +6,8 @@ TOP_REPORTS := $(TOP_WORK)/reports/asap7/fpe_top/base
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_VIEWS := $(TOP_WORK)/views
 TOP_EARLY ?= $(TOP_WORK)/early
-# the thread count of the top of record (T13), as for the partition
-TOP_THREADS ?= 8
+# the thread count of the top of record (T14), as for the partition
+TOP_THREADS ?= 12
 TOP_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
   'DONT_USE_CELLS=$(PORT_DONT_USE)' PORT_VIEWS=$(TOP_VIEWS)

@@ -23,10 +23,9 @@ frames which cross a data unit boundary keep line rate (record B3, `make
 straddle-rate`). The partition on that RTL, run R6, is routed to GDS and
 passes every check of `signoff run` but the mutant check, which stays open
 on a fault of the check itself (its proofs are cut at 20 s of CPU; see
-Status). The top of record, T13, was built on the partition before the
-change (R5) and passes every check but the same one. It has not yet been
-built on R6. The top's figures below are T13's, and they hold for R5's
-partition only.
+Status). The top of record, T14, is built on R6's views and routed to GDS.
+It passes every check of `signoff run` but the same mutant check and the
+levels check, which reads the partition's OPEN verdict.
 
 ## Documents
 
@@ -41,35 +40,34 @@ partition only.
 
 Figures name the run that made them (runs/index.rst). Slack is at the slow
 corner, hold at the fast corner, both from `signoff run` on the routed
-level unless marked otherwise. R6 is the current partition. T13 is the top
-of record, built on R5's views before the RTL change of B3, and keeps
-T12's synthesis, placement and tree.
+level unless marked otherwise. R6 is the partition of record and T14 the
+top of record, built on R6's views.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
 | core clock, partition | 1.000 GHz | setup met at every corner (SS +11.1 ps, TT +60.3 ps, FF +84.7 ps, on cfg_enable to enable_core) | R6 |
-| core clock, top | 1.000 GHz | setup met at every corner (SS +4.2 ps, TT +212.1 ps, FF +332.4 ps); flat timing +4.2 ps | T13 |
-| mac_clk | 212.5 MHz +100 ppm | met at both levels | R6, T13 |
-| ring_clk | 100 MHz | met, the inputs' hold counted from 230 ps ahead of the mean ring_clk arrival (design review S2) | T13 |
-| hold | no violation | partition: met (FF +1.5 ps, SS +32.6 ps, TT +12.2 ps); top: met at every corner and mode (FF +10.4 ps, SS +39.7 ps, TT +21.6 ps); flat (on R5): func fast +7.5 ps, func slow +20.4 ps, shift +12.9 ps fast | R6, T13 |
+| core clock, top | 1.000 GHz | setup met at every corner (SS +5.4 ps, TT +239.0 ps, FF +352.3 ps); flat timing +5.4 ps | T14 |
+| mac_clk | 212.5 MHz +100 ppm | met at both levels | R6, T14 |
+| ring_clk | 100 MHz | met, the inputs' hold counted from 230 ps ahead of the mean ring_clk arrival (design review S2) | T14 |
+| hold | no violation | partition: met (FF +1.5 ps, SS +32.6 ps, TT +12.2 ps); top: met at every corner and mode (FF +8.1 ps, SS +32.6 ps, TT +18.2 ps); flat: func fast +8.1 ps, func slow +19.5 ps, shift +10.3 ps fast | R6, T14 |
 | throughput per port | 13.598 Gb/s or more | 13.604 Gb/s (lowest port); 48-byte frames across a data unit boundary accepted as offered (10.469 of 10.464 Gb/s with a three-word gap) | B3, R6 |
 | lookup, request to last beat | 10 core cycles or less | 8 cycles, assertion in `fpe_ctx_pipe` | B1 |
 | partition cells (estimate) | about 27,000 | 47,282 logic cells at synthesis (S = 2); 57,924 placed | R6 |
-| top's own cells (estimate) | about 15,000 | 31,895 logic cells at synthesis | T10 |
-| utilization | 52% at floorplan | partition 52.0%, top 51.7% at floorplan; partition 60.9% final | R6, T10 |
-| die | about 1.2 times as wide as tall | 358.1 x 299.2 um (1.20), 107,138 um2 | T10 |
-| channels between partitions | 12 um or less | 7.99 to 8.04 um | T13 |
-| SLVT share | 35% or less | partition 4.6%, top 4.3% | R6, T13 |
+| top's own cells (estimate) | about 15,000 | 35,611 cells at synthesis (sign-off's count), 43,838 logic cells final | T14 |
+| utilization | 52% at floorplan | partition 52.0%, top 51.7% at floorplan; partition 60.9%, top 54.6% final | R6, T14 |
+| die | about 1.2 times as wide as tall | 360.288 x 301.320 um (1.20), 108,562 um2 (goal at most 108,600) | T14 |
+| channels between partitions | 12 um or less | 7.99 um | T14 |
+| SLVT share | 35% or less | partition 4.6%, top 4.3% | R6, T14 |
 | core_clk inside the partition | 350 ps or less, skew 80 ps or less | 264.8 to 321.7 ps pin to register at SS, skew 56.9 ps (trunk report, partition part) | R6 |
-| mac_clk | 350 ps or less, skew 80 ps or less | 250.7 ps port to register, skew 19.4 ps (on R5); R6's partition part 198.3 to 237.0 ps | T13, R6 |
-| core_clk to partition pin | 250 ps or less | 230.5, 224.1, 216.3 and 222.2 ps: met | T13 |
-| block-wide skew, gated share | 100 ps, 95% | skew 74.1 ps slow, 90.8 ps fast: met; 99.2% behind a regional gate; no hold-repair buffer on a clock net | T13 |
-| SRAM clock ahead of its registers | about 50 ps (R8) | 51.4 to 67.7 ps ahead of the earliest input register at the tree step (T12's tree, which T13 keeps) | T12 |
-| gate enables | setup and hold met, no exception | met: partition gates +15.2 ps (R6), regional gates +333.3 ps, the top's 282 leaf gates +31.3 ps setup at the slow corner | T13 |
-| routing layers | M1-M6 partition, M1-M7 top | no signal above M6 or M7 | R6, T13 |
-| static IR drop | 0.5% partition, 1.5% top | partition 0.458% (VDD), 0.404% (VSS); top 0.713% | R6, T13 |
-| power | none stated | partition 18.53 mW, top 134.5 mW (on R5) at TT on the workload | R6, T13 |
-| DRC, LVS | clean | 0 markers at both levels (258 rules); LVS by trace passes at both levels (the kit has no deck) | R6, T13 |
+| mac_clk | 350 ps or less, skew 80 ps or less | 253.3 ps port to register, skew 38.7 ps slow, 33.4 ps fast | T14 |
+| core_clk to partition pin | 250 ps or less | 208.7, 207.9, 207.8 and 209.8 ps: met | T14 |
+| block-wide skew, gated share | 100 ps, 95% | skew 90.7 ps slow, 72.2 ps fast: met; 99.3% behind a regional gate; no hold-repair buffer on a clock net | T14 |
+| SRAM clock ahead of its registers | about 50 ps (R8) | 65.7 to 106.1 ps slow, 45.3 to 62.5 ps fast ahead of the top registers (trunk report); more than the plan's figure at the slow corner, timing into and out of the SRAMs met | T14 |
+| gate enables | setup and hold met, no exception | met: partition gates +15.2 ps, regional gates +373.0 ps, the top's 282 leaf gates +16.3 ps setup at the slow corner | T14 |
+| routing layers | M1-M6 partition, M1-M7 top | no signal above M6 or M7 | R6, T14 |
+| static IR drop | 0.5% partition, 1.5% top | partition 0.458% (VDD), 0.404% (VSS); top 0.780% (VDD), 0.854% (VSS) | R6, T14 |
+| power | none stated | partition 18.53 mW, top 135.3 mW at TT on the workload | R6, T14 |
+| DRC, LVS | clean | 0 markers at both levels (258 rules); LVS by trace passes at both levels (the kit has no deck) | R6, T14 |
 
 The sizing parameter S (round units of the XTS engine, `ROUND_UNITS`) is
 2, the setting nearest the partition estimate. The true sizes are above.
@@ -103,11 +101,46 @@ passed): setup +11.1 ps and hold +1.5 ps, both on `cfg_enable` into
 `fpe_xts` moved two mutants of the check's draw, and it reads 25 of 30
 against a bar of 26; its proofs are cut at 20 s of CPU with empty logs, as
 at the top, and each survivor changes no output that the specification
-defines (records B2 and B3). The top has not been built on R6 yet.
+defines (records B2 and B3). In the sign-off of T14's `make signoff` the
+partition read 26 passed, the same figures and the mutant check open.
+
+The top on R6, run T14 (runs/top_route_t14.rst), is the top of record.
+It was built from synthesis on R6's views at 12 threads, with the regions
+balanced to 293 ps. Its route stage now runs one ECO round in the
+router's session, because the second round of its first try stopped on
+the resizer's error RSZ-0074 (no global route to both pins of a net that
+round 1 had routed again). What the round leaves goes to a new stage on
+the routed database, `make top-swap` (flow/scripts/swap_eco.tcl): it
+swaps the drivers of pins over the slew limit, then cells on setup paths
+under 5 ps, to a faster threshold voltage of the same footprint, changing
+no wire. On T14 it took setup from -9.4 to +5.4 ps and the slew misses
+from 7 to 0 with 13 cells, with hold unchanged at +8.1 ps. T14's sign-off:
+SIGNOFF OPEN, 27 passed, open: mutants (tool row) and levels (the
+partition's OPEN verdict). Setup func SS +5.4 ps, TT +239.0 ps, FF +352.3
+ps; hold FF +8.1 ps, SS +32.6 ps, TT +18.2 ps; worst slew 0.3185 ns; clock
+slew 46.0 ps; DRC 0; IR drop 0.780% / 0.854%; power 135.3 mW. The trunk
+report, flat timing, target script, scan shift, gate mutants and straddle
+rate all pass on it.
+
+Reading T14's global-route hold misses showed a fault in two shared
+scripts. `find_timing_paths` gives a path's pins from the endpoint back
+to its start; flow/scripts/hold_fix.tcl and flow/scripts/vt_swap.tcl
+start their lists again at each clock pin as if the pins ran forward, so
+for a path launched by a register they keep the launching clock path
+above the last clock gate instead of the data path. At the top the guard
+refused every such change (8,356 refusals at T14's global route, 117
+endpoints left below 0 ps there), and the route stage's stock hold repair
+mended them all (365 buffers). In R6 both scripts met only paths from an
+input port, which they read correctly, and R6's clock nets carry only the
+tree builder's BUFx24 and ICGx2 LVT cells. The new swap script reads the
+pins from the endpoint and stops at the launching register's clock pin.
+The two shared scripts are left as R6 and T14 ran them, since changing
+either would restart the partition at its route stage and every stage of
+the top after it; they are to be mended at the next partition run.
 
 The partition before the change, R5, was signed off (SIGNOFF PASS, 27 of
 30 mutants), and the top T13 was built on it. Both are described below as
-they ran.
+they ran; their figures hold for the RTL before B3.
 
 R5 was signed off (SIGNOFF PASS, 26 checks). R5 redid
 R4 from the clock tree: the tree step repairs the nets behind the test
@@ -153,7 +186,7 @@ and there it had put two buffers below one leaf gate, 25 ps late for its
 per output for both limits, filled from the latest path, so the top read
 the boundary paths' hold about 11.5 ps better than flat timing did.
 
-Run T13 (runs/top_route_t13.rst), the top of record, redid T12 from global
+Run T13 (runs/top_route_t13.rst), the top of record on R5, redid T12 from global
 route with both hold repairs kept off the clock tree and the partitions'
 cell delays derated early to 0.89 (the SDC's 0.95 elsewhere) while hold
 is repaired (flow/fpe_top/hold_guard.tcl); the trunk report now counts
@@ -178,8 +211,9 @@ runs/signoff.csv.
 
 Two weaknesses stood. The repair script walked the launch clock path; the
 guard kept it off the tree at the top, and R5's clock nets carry no repair
-cell (0 counted). The script now stops its walk at the launching
-register's clock pin (R6, 0 repair cells on clock nets). And the top's sign-off times the
+cell (0 counted). The change made for R6 to stop the walk at the
+launching register's clock pin read the pins in the wrong order (see T14
+above). And the top's sign-off times the
 partitions by their views, whose single arcs read boundary hold about
 11.5 ps better than flat timing; flat timing (`make flat-timing`) is the
 check of those paths.
@@ -188,7 +222,8 @@ The mutant check of the top stays open as a tool item: three of its six
 survivors only hold a clock gate open, which the check's proof would set
 aside, but that proof is cut at 20 s of CPU on a design of this size
 whatever the patience (tried again with `--only mutants` on T10 and three times on T11's
-design, and once on T13's with signoff 1.6d, 518 s: the same 24 of 30, no mutant proved equivalent). The bench may not reach inside the design, so no
+design, and once on T13's with signoff 1.6d, 518 s: the same 24 of 30, no mutant proved equivalent;
+on T14 in `make signoff`, 777 s, the same). The bench may not reach inside the design, so no
 bench test can see them. `make gate-mutants` stands in for that proof: it
 runs the bench's eleven runs on the RTL with the three mutants and a control
 mutant side by side under one wrapper and compares every output at both
@@ -241,7 +276,7 @@ a clean clone with an empty HOME. Further targets:
 | Target | What it does |
 | --- | --- |
 | `make signoff` | both levels to GDS, then `signoff run` on each, the trunk report, flat timing, the target script, scan shift on the final databases, the held-open gate mutants and the straddle rate; prints the time it took |
-| `make port-final`, `make top-final` | one level to GDS; `port-cts`, `port-route`, `port-swap`, `top-cts`, `top-grt`, `top-route` stop earlier |
+| `make port-final`, `make top-final` | one level to GDS; `port-cts`, `port-route`, `port-swap`, `top-cts`, `top-grt`, `top-route`, `top-swap` stop earlier |
 | `make trunk-report` | clock insertion, skew, gating share, gate enables and hold-repair buffers on clock nets of both levels (tests/trunk_report.tcl, .py) |
 | `make flat-timing` | both netlists linked, each copy with the partition's parasitics, every mode and corner (tests/flat_timing.tcl) |
 | `make targets-port`, `make targets-top` | utilization, aspect, channels, SLVT share and routing layers (tests/targets.tcl) |
@@ -253,9 +288,14 @@ a clean clone with an empty HOME. Further targets:
 | `make check-floorplan`, `make check-floorplan-top` | placed design held to the floorplan targets |
 | `make picture-top`, `make picture-final` | layout pictures, drawn by flow/scripts/layout_picture.py |
 
-`make signoff` has not run whole on the RTL of B3, since the top has not
-been built on R6. It last ran whole on commit 01d0a25 with both levels' stages
-up to date (R5 and T13), in 3,426 s: SIGNOFF PASS for the partition (27
+`make signoff SIGNOFF_TOP_ARGS=--record` ran whole on commit defa4ef with
+both levels' stages up to date (R6 and T14), in 2,964 s: SIGNOFF OPEN for
+the partition (26 passed, mutants open) and for the top (27 passed,
+mutants and levels open), and every own check passed. It ended with
+status 1, as it must while a level is OPEN. R6 ran through `make
+port-final` at 12 threads; T14 through `make top-final TOP_THREADS=12`,
+its route stage run again after the change to one ECO round.
+Before the RTL change it ran whole on commit 01d0a25 (R5 and T13), in 3,426 s: SIGNOFF PASS for the partition (27
 passed), SIGNOFF OPEN for the top (29 passed, mutants open), and every own
 check passed (trunk report, flat timing in both modes at both corners, the
 target script at both levels, scan shift at both levels, the held-open gate
