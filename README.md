@@ -103,6 +103,8 @@ against a bar of 26; its proofs are cut at 20 s of CPU with empty logs, as
 at the top, and each survivor changes no output that the specification
 defines (records B2 and B3). In the sign-off of T14's `make signoff` the
 partition read 26 passed, the same figures and the mutant check open.
+The mutant check alone with `-j 4` on R6 (378 s) gave the same draw,
+score and survivors.
 
 The top on R6, run T14 (runs/top_route_t14.rst), is the top of record.
 It was built from synthesis on R6's views at 12 threads, with the regions
@@ -223,7 +225,7 @@ survivors only hold a clock gate open, which the check's proof would set
 aside, but that proof is cut at 20 s of CPU on a design of this size
 whatever the patience (tried again with `--only mutants` on T10 and three times on T11's
 design, and once on T13's with signoff 1.6d, 518 s: the same 24 of 30, no mutant proved equivalent;
-on T14 in `make signoff`, 777 s, the same). The bench may not reach inside the design, so no
+on T14 in `make signoff`, 777 s, and alone with `-j 4`, 806 s, the same). The bench may not reach inside the design, so no
 bench test can see them. `make gate-mutants` stands in for that proof: it
 runs the bench's eleven runs on the RTL with the three mutants and a control
 mutant side by side under one wrapper and compares every output at both
