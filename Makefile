@@ -77,7 +77,8 @@ $(PORT_STAMPS)/place-$(PORT_PLACE_HASH): | $(PORT_STAMPS)/floorplan-$(PORT_FLOOR
 # already cover, and the hook after detailed route with its timing ECO.
 PORT_CTS_INPUTS := flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl flow/scripts/test_trees.tcl
 PORT_CTS_HASH := $(call content_hash,$(PORT_PLACE_HASH) $(PORT_CTS_SETTINGS),$(PORT_CTS_INPUTS))
-PORT_ROUTE_HASH := $(call content_hash,$(PORT_CTS_HASH) $(PORT_ECO_SETTINGS),flow/scripts/post_detail_route.tcl flow/scripts/eco.tcl flow/scripts/hold_fix.tcl)
+PORT_ROUTE_HASH := $(call content_hash,$(PORT_CTS_HASH) $(PORT_ECO_SETTINGS),flow/scripts/post_detail_route.tcl flow/scripts/eco.tcl flow/scripts/hold_fix.tcl \
+  flow/scripts/data_path.tcl)
 
 .PHONY: port-cts port-route
 port-cts: $(PORT_STAMPS)/cts-$(PORT_CTS_HASH)
@@ -96,7 +97,7 @@ $(PORT_STAMPS)/route-$(PORT_ROUTE_HASH): | $(PORT_STAMPS)/cts-$(PORT_CTS_HASH)
 # setup ECO by threshold voltage on the routed database
 # The step reads the route stage's database, kept aside at its first run,
 # and writes 5_route.odb, so it gives the same result when it runs again.
-PORT_SWAP_HASH := $(call content_hash,$(PORT_ROUTE_HASH),flow/scripts/vt_swap.tcl)
+PORT_SWAP_HASH := $(call content_hash,$(PORT_ROUTE_HASH),flow/scripts/vt_swap.tcl flow/scripts/data_path.tcl)
 .PHONY: port-swap
 port-swap: $(PORT_STAMPS)/swap-$(PORT_SWAP_HASH)
 $(PORT_STAMPS)/swap-$(PORT_SWAP_HASH): | $(PORT_STAMPS)/route-$(PORT_ROUTE_HASH)

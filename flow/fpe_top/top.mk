@@ -99,9 +99,9 @@ TOP_CTS_INPUTS := flow/fpe_top/pre_cts.tcl flow/fpe_top/post_cts.tcl flow/fpe_to
   flow/scripts/cts_prepare.tcl flow/scripts/test_trees.tcl
 TOP_CTS_HASH := $(call content_hash,$(TOP_PLACE_HASH),$(TOP_CTS_INPUTS))
 TOP_GRT_HASH := $(call content_hash,$(TOP_CTS_HASH),flow/fpe_top/pre_global_route.tcl flow/fpe_top/grt_settings.tcl flow/scripts/hold_fix.tcl \
-  flow/fpe_top/hold_guard.tcl)
+  flow/scripts/data_path.tcl flow/fpe_top/hold_guard.tcl)
 TOP_ROUTE_HASH := $(call content_hash,$(TOP_GRT_HASH),flow/fpe_top/post_detail_route.tcl flow/fpe_top/eco.tcl)
-TOP_SWAP_HASH := $(call content_hash,$(TOP_ROUTE_HASH),flow/scripts/swap_eco.tcl)
+TOP_SWAP_HASH := $(call content_hash,$(TOP_ROUTE_HASH),flow/scripts/swap_eco.tcl flow/scripts/data_path.tcl)
 TOP_FINAL_HASH := $(call content_hash,$(TOP_SWAP_HASH),flow/fpe_top/pre_final_report.tcl)
 .PHONY: top-cts top-grt top-route top-swap top-final
 top-cts: $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)

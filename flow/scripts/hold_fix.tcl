@@ -8,6 +8,8 @@
 # margin gets, on its own short path, a slower threshold voltage on a cell
 # while setup holds, or a buffer at the input pin nearest the endpoint that
 # has setup slack to spare, until it reaches the margin.
+source $::env(PROJECT_DIR)/flow/scripts/data_path.tcl
+
 proc hold_fix { margin prefix { rounds 12 } } {
   set slower {_SL _L _L _R}
   set endpoints {}
@@ -26,21 +28,7 @@ proc hold_fix { margin prefix { rounds 12 } } {
       }
       set cells {}
       set inputs {}
-      foreach pin [[[find_timing_paths -to $endpoint -path_delay min] path] pins] {
-        if { [$pin is_top_level_port] } {
-          continue
-        }
-
-        # With propagated clocks the path begins at the clock port and runs
-        # through the launching register's tree, where a buffer would skew
-        # the tree and does nothing for a common branch (run T12: two below
-        # one leaf gate). A clock pin starts the list again, so only the
-        # data path after the last one counts.
-        if { [get_property $pin direction] eq "input" && [get_property $pin is_clock] } {
-          set cells {}
-          set inputs {}
-          continue
-        }
+      foreach pin [data_path_pins $endpoint min] {
         set master [get_property [$pin instance] ref_name]
         if { [get_property $pin direction] eq "output" } {
           if { ![regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram|fpe_port)} $master] } {

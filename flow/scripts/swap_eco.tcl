@@ -10,13 +10,6 @@
 # at 321 to 348 ps of slew against 320 ps; its second round stopped on
 # RSZ-0074 (flow/fpe_top/eco.tcl). As LVT cells those drivers read 262 to
 # 285 ps.
-#
-# The data path of an endpoint is read from the endpoint back to the
-# launching register's clock pin. find_timing_paths gives a path's pins from
-# the endpoint first; a walk that took them the other way would keep the
-# launching register's clock tree instead of its data path
-# (flow/scripts/vt_swap.tcl and flow/scripts/hold_fix.tcl, which the
-# partition R6 ran on, read them so; the order is tested below).
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design $::env(SWAP_IN) 5_route.sdc
@@ -61,25 +54,10 @@ proc on_clock_net { inst } {
 }
 
 # the combinational cells of an endpoint's worst setup path, endpoint first
+source $::env(PROJECT_DIR)/flow/scripts/data_path.tcl
 proc data_cells { endpoint } {
-  set pins [[[find_timing_paths -to $endpoint -path_delay max] path] pins]
-  set first [get_full_name [lindex $pins 0]]
-  set last [get_full_name [lindex $pins end]]
-  if { $first ne $endpoint } {
-    if { $last ne $endpoint } {
-      error "swap: the path to $endpoint neither begins nor ends there ($first ... $last)"
-    }
-    set pins [lreverse $pins]
-  }
   set cells {}
-  foreach pin $pins {
-    if { [$pin is_top_level_port] } {
-      break
-    }
-    # the launching register's clock pin ends the data path
-    if { [get_property $pin direction] eq "input" && [get_property $pin is_clock] } {
-      break
-    }
+  foreach pin [data_path_pins $endpoint max] {
     if { [get_property $pin direction] eq "output" } {
       set inst [$pin instance]
       if { ![regexp $::sequential [get_property $inst ref_name]] && ![on_clock_net $inst] } {

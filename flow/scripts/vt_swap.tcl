@@ -25,18 +25,10 @@ set setup_target 5.0
 set hold_floor $::env(ECO_HOLD_MARGIN)
 set faster {_R _L _L _SL}
 
+source $::env(PROJECT_DIR)/flow/scripts/data_path.tcl
 proc data_cells { endpoint } {
   set cells {}
-  foreach pin [[[find_timing_paths -to $endpoint -path_delay max] path] pins] {
-    if { [$pin is_top_level_port] } {
-      continue
-    }
-
-    # the launch clock path ends at the last clock pin
-    if { [get_property $pin direction] eq "input" && [get_property $pin is_clock] } {
-      set cells {}
-      continue
-    }
+  foreach pin [data_path_pins $endpoint max] {
     if { [get_property $pin direction] eq "output" } {
       set master [get_property [$pin instance] ref_name]
       if { ![regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram)} $master] } {
