@@ -45,8 +45,12 @@ proc hold_fix { margin prefix { rounds 12 } } {
         set name ${prefix}_$added
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [lindex $best 0]] \
           -buffer_name $name -net_name ${name}_net
-        incr added
-        continue
+
+        # the top's guard can refuse the buffer, and a slower cell may still serve
+        if { [get_cells -quiet $name] ne "" } {
+          incr added
+          continue
+        }
       }
       set changed 0
       foreach name $cells {
