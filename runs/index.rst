@@ -273,7 +273,7 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - `top_route_t12`_
    * - T13
      - fpe_top
-     - GDS and full sign-off, on R5, from T12's tree; hold repair kept off the clock tree, partition outputs derated early while hold is repaired; the top of record
+     - GDS and full sign-off, on R5, from T12's tree; hold repair kept off the clock tree, partition outputs derated early while hold is repaired; the top of record until T14
      - +4.2 (sign-off)
      - 0
      - met at every corner (flat: +7.5 FF)
@@ -313,7 +313,7 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - `port_route_r6`_
    * - T14
      - fpe_top
-     - GDS and full sign-off, on R6's views, from synthesis: OPEN, mutants (tool row) and levels (the partition's own OPEN verdict); one ECO round, then a threshold-voltage swap on the routed database; the top of record
+     - GDS and full sign-off, on R6's views, from synthesis: OPEN, mutants (tool row) and levels (the partition's own OPEN verdict); one ECO round, then a threshold-voltage swap on the routed database; the top of record until T15
      - +5.4 (sign-off)
      - 0
      - met at every corner (flat: +8.1 FF)
@@ -321,6 +321,26 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - 0 (deck and router)
      - 6,953
      - `top_route_t14`_
+   * - R7
+     - fpe_port
+     - R6 from its global route on the mended path walk (flow/scripts/data_path.tcl): the same DEF, netlist, LEF and parasitics; sign-off OPEN, mutants only (tool row); the partition of record
+     - +11.1 (sign-off)
+     - 0
+     - +1.5 FF, +32.6 SS
+     - 0
+     - 0 (deck and router)
+     - 9,590
+     - `port_route_r7`_
+   * - T15
+     - fpe_top
+     - GDS and sign-off, on R7's views, from synthesis with the mended path walk: OPEN, mutants (tool row) and levels (the partition's own OPEN verdict); the top of record
+     - +6.7 (sign-off)
+     - 0
+     - met at every corner (flat: +5.7 FF)
+     - 0
+     - 0 (deck and router)
+     - 6,984
+     - `top_route_t15`_
 
 .. _port_place_1: port_place_1.rst
 .. _port_place_2: port_place_2.rst
@@ -346,6 +366,8 @@ otherwise. Area is standard-cell area without fill, taps or macros.
 .. _top_route_t12: top_route_t12.rst
 .. _top_route_t13: top_route_t13.rst
 .. _top_route_t14: top_route_t14.rst
+.. _port_route_r7: port_route_r7.rst
+.. _top_route_t15: top_route_t15.rst
 .. _bench_2: bench_2.rst
 .. _bench_3: bench_3.rst
 .. _port_route_r6: port_route_r6.rst
