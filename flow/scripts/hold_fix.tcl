@@ -42,12 +42,13 @@ proc hold_fix { margin prefix { rounds 12 } } {
       # a buffer where setup has room for it, else a slower cell
       set best [lindex [lsort -real -decreasing -index 1 $inputs] 0]
       if { $best ne "" && [lindex $best 1] >= 40 + 2 * ($margin - $hold) } {
+        # insert_buffer appends a number to the name that it is given, and
+        # returns the buffer, or nothing where the top's guard refused it;
+        # a slower cell may then still serve
         set name ${prefix}_$added
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [lindex $best 0]] \
-          -buffer_name $name -net_name ${name}_net
-
-        # the top's guard can refuse the buffer, and a slower cell may still serve
-        if { [get_cells -quiet $name] ne "" } {
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [lindex $best 0]] \
+          -buffer_name $name -net_name ${name}_net]
+        if { $buffer ne "" } {
           incr added
           continue
         }
