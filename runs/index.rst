@@ -323,7 +323,7 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - `top_route_t14`_
    * - R7
      - fpe_port
-     - R6 from its global route on the mended path walk (flow/scripts/data_path.tcl): the same DEF, netlist, LEF and parasitics; sign-off OPEN, mutants only (tool row); the partition of record
+     - R6 from its global route on the mended path walk (flow/scripts/data_path.tcl): the same DEF, netlist, LEF and parasitics; sign-off OPEN, mutants only (tool row); the partition of record until R8
      - +11.1 (sign-off)
      - 0
      - +1.5 FF, +32.6 SS
@@ -333,7 +333,7 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - `port_route_r7`_
    * - T15
      - fpe_top
-     - GDS and sign-off, on R7's views, from synthesis with the mended path walk: OPEN, mutants (tool row) and levels (the partition's own OPEN verdict); the top of record
+     - GDS and sign-off, on R7's views, from synthesis with the mended path walk: OPEN, mutants (tool row) and levels (the partition's own OPEN verdict); the top of record until T16
      - +6.7 (sign-off)
      - 0
      - met at every corner (flat: +5.7 FF)
@@ -341,6 +341,26 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - 0 (deck and router)
      - 6,984
      - `top_route_t15`_
+   * - R8
+     - fpe_port
+     - R7 from its global route on the mended buffer count of flow/scripts/hold_fix.tcl: the same databases, DEF, netlist and LEF; sign-off OPEN, mutants only (tool row); the partition of record
+     - +11.1 (sign-off)
+     - 0
+     - +1.5 FF, +32.6 SS
+     - 0
+     - 0 (deck and router)
+     - 9,590
+     - `port_route_r8`_
+   * - T16
+     - fpe_top
+     - GDS and sign-off, on R8's views, from the floorplan with the mended buffer count: global route leaves no hold endpoint below 0; OPEN, mutants (tool row) and levels (the partition's own OPEN verdict); the top of record
+     - +7.6 (sign-off)
+     - 0
+     - met at every corner (flat: +9.0 FF)
+     - 0
+     - 0 (deck and router)
+     - 6,992
+     - `top_route_t16`_
 
 .. _port_place_1: port_place_1.rst
 .. _port_place_2: port_place_2.rst
@@ -371,3 +391,5 @@ otherwise. Area is standard-cell area without fill, taps or macros.
 .. _bench_2: bench_2.rst
 .. _bench_3: bench_3.rst
 .. _port_route_r6: port_route_r6.rst
+.. _port_route_r8: port_route_r8.rst
+.. _top_route_t16: top_route_t16.rst

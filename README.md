@@ -13,18 +13,18 @@ gates and seven SRAM macros along the north edge.
 
 ![fpe_top routed](runs/fpe_top_final.png)
 
-The partition `fpe_port` after routing, fill and GDS (run R7, the layout of R6):
+The partition `fpe_port` after routing, fill and GDS (run R8, the layout of R6 and R7):
 
 ![fpe_port routed](runs/fpe_port_final.png)
 
 The design is not signed off. The RTL changed once after the freeze: each
 descriptor slot of the XTS engine now holds two tweak bases, so that short
 frames which cross a data unit boundary keep line rate (record B3, `make
-straddle-rate`). The partition on that RTL, run R7 (R6's layout, repeated
+straddle-rate`). The partition on that RTL, run R8 (R6's layout, repeated
 on the mended hold-repair scripts), is routed to GDS and
 passes every check of `signoff run` but the mutant check, which stays open
 on a fault of the check itself (its proofs are cut at 20 s of CPU; see
-Status). The top of record, T15, is built on R7's views and routed to GDS.
+Status). The top of record, T16, is built on R8's views and routed to GDS.
 It passes every check of `signoff run` but the same mutant check and the
 levels check, which reads the partition's OPEN verdict.
 
@@ -41,35 +41,35 @@ levels check, which reads the partition's OPEN verdict.
 
 Figures name the run that made them (runs/index.rst). Slack is at the slow
 corner, hold at the fast corner, both from `signoff run` on the routed
-level unless marked otherwise. R7 is the partition of record (its layout
-and every sign-off figure equal R6's) and T15 the top of record, built on
-R7's views.
+level unless marked otherwise. R8 is the partition of record (its layout
+and every sign-off figure equal R6's and R7's) and T16 the top of record,
+built on R8's views.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| core clock, partition | 1.000 GHz | setup met at every corner (SS +11.1 ps, TT +60.3 ps, FF +84.7 ps, on cfg_enable to enable_core) | R7 |
-| core clock, top | 1.000 GHz | setup met at every corner (SS +6.7 ps, TT +240.2 ps, FF +356.1 ps); flat timing +6.7 ps | T15 |
-| mac_clk | 212.5 MHz +100 ppm | met at both levels | R7, T15 |
-| ring_clk | 100 MHz | met, the inputs' hold counted from 230 ps ahead of the mean ring_clk arrival (design review S2) | T15 |
-| hold | no violation | partition: met (FF +1.5 ps, SS +32.6 ps, TT +12.2 ps); top: met at every corner and mode (FF +8.4 ps, SS +32.0 ps, TT +19.8 ps); flat: func fast +5.7 ps, func slow +21.7 ps, shift +5.7 ps fast | R7, T15 |
-| throughput per port | 13.598 Gb/s or more | 13.604 Gb/s (lowest port); 48-byte frames across a data unit boundary accepted as offered (10.469 of 10.464 Gb/s with a three-word gap) | B3, R7 |
+| core clock, partition | 1.000 GHz | setup met at every corner (SS +11.1 ps, TT +60.3 ps, FF +84.7 ps, on cfg_enable to enable_core) | R8 |
+| core clock, top | 1.000 GHz | setup met at every corner (SS +7.6 ps, TT +234.4 ps, FF +350.1 ps); flat timing +7.6 ps | T16 |
+| mac_clk | 212.5 MHz +100 ppm | met at both levels | R8, T16 |
+| ring_clk | 100 MHz | met, the inputs' hold counted from 230 ps ahead of the mean ring_clk arrival (design review S2) | T16 |
+| hold | no violation | partition: met (FF +1.5 ps, SS +32.6 ps, TT +12.2 ps); top: met at every corner and mode (FF +9.0 ps, SS +32.0 ps, TT +16.9 ps); flat: func fast +9.0 ps, func slow +21.6 ps, shift +10.5 ps fast | R8, T16 |
+| throughput per port | 13.598 Gb/s or more | 13.604 Gb/s (lowest port); 48-byte frames across a data unit boundary accepted as offered (10.469 of 10.464 Gb/s with a three-word gap) | B3, R8 |
 | lookup, request to last beat | 10 core cycles or less | 8 cycles, assertion in `fpe_ctx_pipe` | B1 |
-| partition cells (estimate) | about 27,000 | 47,282 logic cells at synthesis (S = 2); 57,924 placed | R7 |
-| top's own cells (estimate) | about 15,000 | 35,611 cells at synthesis (sign-off's count), 44,267 logic cells final | T15 |
-| utilization | 52% at floorplan | partition 52.0%, top 51.7% at floorplan; partition 60.9%, top 54.7% final | R7, T15 |
-| die | about 1.2 times as wide as tall | 360.288 x 301.320 um (1.20), 108,562 um2 (goal at most 108,600) | T15 |
-| channels between partitions | 12 um or less | 7.99 um | T15 |
-| SLVT share | 35% or less | partition 4.6%, top 4.3% | R7, T15 |
-| core_clk inside the partition | 350 ps or less, skew 80 ps or less | 264.8 to 321.7 ps pin to register at SS, skew 56.9 ps (trunk report, partition part) | R7 |
-| mac_clk | 350 ps or less, skew 80 ps or less | 253.3 ps port to register, skew 38.7 ps slow, 33.4 ps fast | T15 |
-| core_clk to partition pin | 250 ps or less | 209.0, 208.6, 207.3 and 208.9 ps: met | T15 |
-| block-wide skew, gated share | 100 ps, 95% | skew 95.2 ps slow, 68.4 ps fast: met; 99.3% behind a regional gate; no hold-repair buffer on a clock net | T15 |
-| SRAM clock ahead of its registers | about 50 ps (R8) | 66.8 to 106.9 ps slow, 46.2 to 60.5 ps fast ahead of the top registers (trunk report); more than the plan's figure at the slow corner, timing into and out of the SRAMs met | T15 |
-| gate enables | setup and hold met, no exception | met: partition gates +15.2 ps, regional gates +330.1 ps, the top's 282 leaf gates +8.7 ps setup at the slow corner | T15 |
-| routing layers | M1-M6 partition, M1-M7 top | no signal above M6 or M7 | R7, T15 |
-| static IR drop | 0.5% partition, 1.5% top | partition 0.458% (VDD), 0.404% (VSS); top 0.779% (VDD), 0.834% (VSS) | R7, T15 |
-| power | none stated | partition 18.53 mW, top 135.3 mW at TT on the workload | R7, T15 |
-| DRC, LVS | clean | 0 markers at both levels (258 rules); LVS by trace passes at both levels (the kit has no deck) | R7, T15 |
+| partition cells (estimate) | about 27,000 | 47,282 logic cells at synthesis (S = 2); 57,924 placed | R8 |
+| top's own cells (estimate) | about 15,000 | 35,611 cells at synthesis (sign-off's count), 44,378 logic cells final | T16 |
+| utilization | 52% at floorplan | partition 52.0%, top 51.7% at floorplan; partition 60.9%, top 54.7% final | R8, T16 |
+| die | about 1.2 times as wide as tall | 360.288 x 301.320 um (1.20), 108,562 um2 (goal at most 108,600) | T16 |
+| channels between partitions | 12 um or less | 7.99 um | T16 |
+| SLVT share | 35% or less | partition 4.6%, top 4.3% | R8, T16 |
+| core_clk inside the partition | 350 ps or less, skew 80 ps or less | 264.8 to 321.7 ps pin to register at SS, skew 56.9 ps (trunk report, partition part) | R8 |
+| mac_clk | 350 ps or less, skew 80 ps or less | 253.3 ps port to register, skew 38.7 ps slow, 33.4 ps fast | T16 |
+| core_clk to partition pin | 250 ps or less | 209.7, 209.3, 207.8 and 209.2 ps: met | T16 |
+| block-wide skew, gated share | 100 ps, 95% | skew 93.6 ps slow, 69.1 ps fast: met; 99.3% behind a regional gate; no hold-repair buffer on a clock net | T16 |
+| SRAM clock ahead of its registers | about 50 ps (R8) | 66.3 to 108.0 ps slow, 46.1 to 61.7 ps fast ahead of the top registers (trunk report); more than the plan's figure at the slow corner, timing into and out of the SRAMs met | T16 |
+| gate enables | setup and hold met, no exception | met: partition gates +15.2 ps, regional gates +339.0 ps, the top's 282 leaf gates +11.4 ps setup at the slow corner | T16 |
+| routing layers | M1-M6 partition, M1-M7 top | no signal above M6 or M7 | R8, T16 |
+| static IR drop | 0.5% partition, 1.5% top | partition 0.458% (VDD), 0.404% (VSS); top 0.784% (VDD), 0.855% (VSS) | R8, T16 |
+| power | none stated | partition 18.53 mW, top 135.3 mW at TT on the workload | R8, T16 |
+| DRC, LVS | clean | 0 markers at both levels (258 rules); LVS by trace passes at both levels (the kit has no deck) | R8, T16 |
 
 The sizing parameter S (round units of the XTS engine, `ROUND_UNITS`) is
 2, the setting nearest the partition estimate. The true sizes are above.
@@ -149,7 +149,7 @@ launching register's clock pin. Run R7 (runs/port_route_r7.rst) redid the
 partition from its global route on them, 201.6 minutes at 12 threads, and
 repeated R6: the same DEF, netlist, LEF and parasitics, the same
 sign-off figures (SIGNOFF OPEN, 25 passed, mutants open), and views with
-the same lines. Run T15 (runs/top_route_t15.rst), the top of record, was
+the same lines. Run T15 (runs/top_route_t15.rst), the top of record until T16, was
 built from synthesis on them. Its global route mended hold on register
 paths with no refusal on a clock net (645 buffers, 72 endpoints left below
 0 ps, against T14's 4 buffers, 8,356 refusals and 117 left), so the routed
@@ -162,16 +162,28 @@ SS +6.7 ps, TT +240.2 ps, FF +356.1 ps; hold FF +8.4 ps, SS +32.0 ps, TT
 flat timing (func fast hold +5.7 ps), target script, scan shift, gate
 mutants and straddle rate pass on it.
 
-One fault is left in hold_fix.tcl: the change that was to count only the
-buffers that were placed looks the buffer up by the name that it asked
-for, but `insert_buffer` adds a number to that name, so the lookup fails.
-The script counts no buffer and gives each endpoint one buffer, not up to
-twelve rounds; T15's global route left 72 endpoints below 0 ps (at the
-repair's 0.89 early derate) that a trial before that change had mended,
-and the route stage's stock repair mended them. The partition's ECO
-inserts no buffer, so R7 is not touched. The mend (take the instance that
-`insert_buffer` returns) restarts the partition at its route stage and was
-not made.
+That fault in hold_fix.tcl is mended: the change that was to count only
+the buffers that were placed looked each buffer up by the name that it
+asked for, but `insert_buffer` adds a number to that name, so the lookup
+failed, the script counted no buffer and gave each endpoint one buffer
+instead of up to twelve rounds (T15's global route: 645 buffers placed, 0
+counted, 72 endpoints left below 0 ps). The script now takes the buffer
+that `insert_buffer` returns. Run R8 (runs/port_route_r8.rst) redid the
+partition from its global route on it, 190.6 minutes at 12 threads, and
+repeated R7 exactly: the same databases, DEF, netlist and LEF, the same
+parasitics but for the date, and views with the same lines, since the
+partition's ECO places no buffer from hold_fix. Run T16
+(runs/top_route_t16.rst), the top of record, was built on R8's views
+from the floorplan. Its global route placed 882 hold buffers, counted
+them, and left no endpoint below 0 ps. It then entered the route stage's ECO at +4.5 ps of hold (T15
++1.5 ps), whose stock repair placed 24 buffers (T15 128), and the one ECO
+round ended with setup met on the extracted wires (+7.6 ps; T15 -13.7 ps
+before its swap step). T16's sign-off: SIGNOFF OPEN, 27 passed, open:
+mutants (tool row) and levels. Setup func SS +7.6 ps, TT +234.4 ps, FF
++350.1 ps; hold FF +9.0 ps, SS +32.0 ps, TT +16.9 ps; worst slew 0.3173
+ns; DRC 0; IR drop 0.784% / 0.855%; power 135.3 mW. The trunk report
+(block-wide skew 93.6 ps slow), flat timing (func fast hold +9.0 ps),
+target script, scan shift, gate mutants and straddle rate pass on it.
 
 The partition before the change, R5, was signed off (SIGNOFF PASS, 27 of
 30 mutants), and the top T13 was built on it. Both are described below as
@@ -323,12 +335,14 @@ a clean clone with an empty HOME. Further targets:
 | `make check-floorplan`, `make check-floorplan-top` | placed design held to the floorplan targets |
 | `make picture-top`, `make picture-final` | layout pictures, drawn by flow/scripts/layout_picture.py |
 
-On R7 and T15, `make signoff` was not run whole: its parts were run one
-by one in the same build folder (`make signoff-port` with `--record`,
-49.5 minutes beside the top's route stage; `make signoff-top
-SIGNOFF_TOP_ARGS=--record`, 27.4 minutes; the trunk report, flat timing,
-target script and scan shift, 15.6 minutes; gate mutants and straddle
-rate on the same commit in another folder), with the results above.
+On R8 and T16, `make signoff` was not run whole: its parts were run one
+by one in the same build folder (`make signoff-port targets-port
+scan-shift-port-final` with `--record`, 55.4 minutes beside the top's
+route stage; `make signoff-top SIGNOFF_TOP_ARGS=--record`, 24.0 minutes;
+the trunk report, flat timing, target script, scan shift and pictures,
+16.5 minutes beside it; gate mutants and straddle rate on the same commit
+in another folder), with the results above. The same was done on R7 and
+T15.
 
 `make signoff SIGNOFF_TOP_ARGS=--record` ran whole on commit defa4ef with
 both levels' stages up to date (R6 and T14), in 2,964 s: SIGNOFF OPEN for
