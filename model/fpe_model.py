@@ -140,7 +140,7 @@ def crc_of(data):
 
 
 def with_crc(body):
-    return body + crc_of(body).to_bytes(4, "big")
+    return body + crc_of(body).to_bytes(4, "little")
 
 
 # header
@@ -297,7 +297,7 @@ def transform_frame(entries, key_slots, words):
     """Output frame, counter events and update of one frame on a port."""
     raw = frame_bytes(words)
     body = raw[:-CRC_BYTES]
-    crc_good = int.from_bytes(raw[-CRC_BYTES:], "big") == crc_of(body)
+    crc_good = int.from_bytes(raw[-CRC_BYTES:], "little") == crc_of(body)
     events = ["frames"]
     if not crc_good:
         events.append("crc_error")
@@ -328,7 +328,7 @@ def transform_frame(entries, key_slots, words):
     crc = crc_of(raw[:HEADER_BYTES] + new_payload)
     if not crc_good:
         crc ^= MASK32
-    new_raw = raw[:HEADER_BYTES] + new_payload + crc.to_bytes(4, "big")
+    new_raw = raw[:HEADER_BYTES] + new_payload + crc.to_bytes(4, "little")
 
     eof = EOF_ABORT if misaligned or overrun else words[-1].eof
     packed = frame_words(new_raw, words[0].sof, eof)

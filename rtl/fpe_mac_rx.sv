@@ -47,6 +47,7 @@ module fpe_mac_rx (
   logic [31:0] crc_full;
   logic [31:0] crc_head;
   logic [31:0] crc_expected;
+  logic [31:0] crc_field;
   logic [31:0] crc_received;
   logic        take;
   logic        first;
@@ -94,7 +95,9 @@ module fpe_mac_rx (
   assign crc_full = crc_step(crc, rx_data, 8);
   assign crc_head = crc_step(crc, rx_data, 4);
   assign crc_expected = rx_half ? ~crc : ~crc_head;
-  assign crc_received = rx_half ? rx_data[63:32] : rx_data[31:0];
+  // the field carries C[7:0] in its first byte, as IEEE 802.3 sends it
+  assign crc_field = rx_half ? rx_data[63:32] : rx_data[31:0];
+  assign crc_received = {crc_field[7:0], crc_field[15:8], crc_field[23:16], crc_field[31:24]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

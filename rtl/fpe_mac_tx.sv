@@ -40,6 +40,7 @@ module fpe_mac_tx (
   logic [31:0] crc_full;
   logic [31:0] crc_head;
   logic [31:0] crc_value;
+  logic [31:0] crc_sent;
   logic [31:0] crc_field;
   logic [63:0] out_data;
 
@@ -62,7 +63,9 @@ module fpe_mac_tx (
   assign crc_full = crc_step(crc, word_data, 8);
   assign crc_head = crc_step(crc, word_data, 4);
   assign crc_value = word_half ? ~crc : ~crc_head;
-  assign crc_field = word_invert ? ~crc_value : crc_value;
+  assign crc_sent = word_invert ? ~crc_value : crc_value;
+  // the field carries C[7:0] in its first byte, as IEEE 802.3 sends it
+  assign crc_field = {crc_sent[7:0], crc_sent[15:8], crc_sent[23:16], crc_sent[31:24]};
 
   always_comb begin
     out_data = word_data;

@@ -386,16 +386,16 @@ package fpe_tb_pkg;
     function word_t carried_crc();
       int count;
       count = bytes.size();
-      return {bytes[count - 4], bytes[count - 3], bytes[count - 2], bytes[count - 1]};
+      return {bytes[count - 1], bytes[count - 2], bytes[count - 3], bytes[count - 4]};
     endfunction
 
     function void set_crc(word_t value);
       int count;
       count = bytes.size();
-      bytes[count - 4] = value[31:24];
-      bytes[count - 3] = value[23:16];
-      bytes[count - 2] = value[15:8];
-      bytes[count - 1] = value[7:0];
+      bytes[count - 4] = value[7:0];
+      bytes[count - 3] = value[15:8];
+      bytes[count - 2] = value[23:16];
+      bytes[count - 1] = value[31:24];
     endfunction
 
     function void seal();

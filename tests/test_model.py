@@ -31,7 +31,7 @@ def payload_of(words):
 
 
 def crc_field(words):
-    return int.from_bytes(model.frame_bytes(words)[-4:], "big")
+    return int.from_bytes(model.frame_bytes(words)[-4:], "little")
 
 
 class AesTest(unittest.TestCase):
@@ -111,6 +111,14 @@ class XtsTest(unittest.TestCase):
         for _ in range(31):
             tweak = aes.multiply_alpha(tweak)
         self.assertEqual(aes.tweak_value(case["key2"], case["unit"], 31), tweak)
+
+
+class CrcTest(unittest.TestCase):
+    def test_field_is_sent_low_byte_first(self):
+        # IEEE 802.3 clause 3.2.9: the x^31 term first, every octet least
+        # significant bit first, so the field's first byte is C[7:0]
+        self.assertEqual(model.crc_of(b"123456789"), 0xCBF43926)
+        self.assertEqual(model.with_crc(b"123456789")[-4:], bytes([0x26, 0x39, 0xF4, 0xCB]))
 
 
 class FrameTest(unittest.TestCase):
