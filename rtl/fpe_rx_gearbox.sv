@@ -212,8 +212,13 @@ module fpe_rx_gearbox (
   assign last_item = head_eof != 3'd0;
   assign xts_free = !in_valid || in_ready;
 
+  // a frame's last data item, which may send an update, waits until the last
+  // update is three cycles old, so updates leave at least four cycles apart
+  logic [1:0] update_gap;
+
   // payload items of a data frame wait for the lookup and the descriptor hand-off
-  assign pass_valid = head_valid && (!data_item || head_ready) && (!to_xts || xts_free);
+  assign pass_valid = head_valid && (!data_item || head_ready) && (!to_xts || xts_free)
+    && !(data_item && last_item && update_gap != 2'd0);
   assign dispatch = pass_valid && pass_ready;
   assign pop = dispatch;
 
@@ -229,6 +234,16 @@ module fpe_rx_gearbox (
 
   assign head_pop = dispatch && data_item && last_item;
   assign head_update = tracked && !(head_crc_bad || partial || head_overrun || abort);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_gap <= 2'd0;
+    end else if (head_pop && head_update) begin
+      update_gap <= 2'd3;
+    end else if (update_gap != 2'd0) begin
+      update_gap <= update_gap - 2'd1;
+    end
+  end
 
   // around path
   assign pass_xts = to_xts;
