@@ -92,9 +92,10 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[24]}]
 # missed shift hold by 516 ps at the top's scan inputs).
 
 # resets
-# core_rst_n and ring_rst_n enter reset synchronizers, so they are bounded to one core period and have no hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+# core_rst_n, ring_rst_n and mac_rst_n0-3 enter synchronizers (mac_rst_n also the gate controller's), so they
+# are bounded to one core period and have no hold check
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n mac_rst_n*}]
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n mac_rst_n*}]
 
 # each partition synchronizes its own resets inside, so the paths to its reset pins get the same bound
 set_max_delay 1000 -ignore_clock_latency -to [get_pins {u_port*/core_rst_n u_port*/mac_rst_n}]

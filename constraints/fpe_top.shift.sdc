@@ -89,8 +89,8 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[24]}]
 # resets
 # with test_mode high the reset pins drive every register directly, and they are held steady while the chains shift,
 # so they are bounded to one shift period and have no hold check
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n mac_rst_n*}]
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n mac_rst_n*}]
 
 # each partition synchronizes its own resets inside, so the paths to its reset pins get the same bound
 set_max_delay 10000 -ignore_clock_latency -to [get_pins {u_port*/core_rst_n u_port*/mac_rst_n}]
