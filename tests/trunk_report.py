@@ -65,10 +65,17 @@ def main(argv):
             highs.append(pin + inside_max)
             if corner == "slow":
                 check(f"mac_clk{index} port to register", corner, top(f"top.mac{index}.late") + port("port.mac.late_max"), 350.0, "max")
+        # the SRAM clock pins are core_clk sinks too
+        srams = [value for key, value in data[("top", corner)].items() if re.fullmatch(r"top\.sram\..+\.late", key)]
+        if not srams:
+            print(f"trunk report: no SRAM clock figure at top {corner}")
+            sys.exit(2)
+        lows.append(min(srams))
+        highs.append(max(srams))
         if corner == "slow":
             check("core_clk partition pin to register", corner, inside_max, 350.0, "max")
         check("core_clk skew within a partition", corner, inside_max - inside_min, 80.0, "max")
-        check("core_clk skew block-wide (partition and top registers)", corner, max(highs) - min(lows), 100.0, "max")
+        check("core_clk skew block-wide (registers and SRAM clock pins)", corner, max(highs) - min(lows), 100.0, "max")
         check("mac_clk skew", corner, port("port.mac.late_max") - port("port.mac.late_min"), 80.0, "max")
         rows.append(f"{'core_clk top registers, latency':58s} {corner:5s} {top('top.core.late_min'):9.1f} to {top('top.core.late_max'):.1f}")
         rows.append(f"{'core_clk ungated branch, latency':58s} {corner:5s} {top('top.ungated.late_min'):9.1f} to {top('top.ungated.late_max'):.1f}")
