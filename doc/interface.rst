@@ -200,9 +200,12 @@ of L bytes.
 
 The CRC is the CRC-32 of IEEE 802.3 over the header and payload: reflected
 polynomial 0xEDB88320, initial value 0xFFFFFFFF and final inversion, as
-computed by ``zlib.crc32``. Its value C is carried with ``C[31:24]`` in the
-first CRC byte. A frame's received CRC is good when it equals C computed
+computed by ``zlib.crc32``. Its value C is carried with ``C[7:0]`` in the
+first CRC byte and ``C[31:24]`` in the last, as IEEE 802.3 and Fibre
+Channel send it. A frame's received CRC is good when it equals C computed
 over the received header and payload.
+
+A frame carries at most 2112 bytes of payload (268 MAC words).
 
 A frame is a data frame when it has at least 28 bytes, R_CTL is 0x01 and
 TYPE is 0x08 (FCP_DATA). DF_CTL is not read: optional headers are not
@@ -237,9 +240,11 @@ base:
 * T = AES-256-Enc(K2, i) multiplied by alpha^j in GF(2^128)
 
 with i as a 16-byte little-endian number and the multiplication as in
-IEEE 1619. A frame's blocks are independent, so the frame may start and
-end anywhere in a data unit. Within a 16-byte block, byte 0 is the first
-byte of the AES input (FIPS 197 ``in[0]``).
+IEEE 1619. X and O + P are exact sums and do not wrap at 2^32.
+LBA + (X >> 9) is taken modulo 2^64, so bytes 8 to 15 of i are zero. A
+frame's blocks are independent, so the frame may start and end anywhere in
+a data unit. Within a 16-byte block, byte 0 is the first byte of the AES
+input (FIPS 197 ``in[0]``).
 
 The CRC of a tracked frame is computed afresh over the header and the new
 payload. It is inverted (every bit complemented) when the received CRC was
@@ -265,7 +270,7 @@ to tracked frames alone and may occur together.
        taken as zero
      - ``misaligned``
    * - overrun
-     - O + P is greater than the entry's length (32-bit compare)
+     - O + P is greater than the entry's length
      - payload transformed, ``eof`` replaced by EOFa (4)
      - ``overrun``
    * - abort
@@ -273,10 +278,11 @@ to tracked frames alone and may occur together.
      - payload transformed, ``eof`` unchanged
      - ``abort``
 
-Note that no tracked payload byte ever leaves in clear. The counter
-``crc_error`` counts every frame with a bad CRC, tracked or not. Every
-tracked frame counts as ``encrypted`` or ``decrypted``, special case or
-not, and every other frame as ``passed``.
+A frame that is partial or overrun leaves with EOFa, also when it ended
+with an abort code. Note that no tracked payload byte ever leaves in
+clear. The counter ``crc_error`` counts every frame with a bad CRC,
+tracked or not. Every tracked frame counts as ``encrypted`` or
+``decrypted``, special case or not, and every other frame as ``passed``.
 
 Context update
 ~~~~~~~~~~~~~~
@@ -368,10 +374,11 @@ Ring
 
 The ring joins the four blocks of a switch and the firmware's ring master
 in a loop, with a 16-bit word, ``valid`` and ``start`` in each direction.
-Each node forwards every word it receives to ``ring_out`` exactly 12
-``ring_clk`` cycles later, with ``valid`` and ``start``, and changes only
-the words described below. The ring has no back-pressure, and a node never
-holds, drops or inserts a word. Empty cycles are forwarded as empty.
+Each node forwards every word it receives to ``ring_out``, with ``valid``
+and ``start``, and changes only the words described below. A word sampled
+at ``ring_clk`` edge n is launched at edge n + 11, so the next node samples
+it at edge n + 12. The ring has no back-pressure, and a node out of reset
+never holds, drops or inserts a word. Empty cycles are forwarded as empty.
 
 A packet is 19 consecutive valid words, the first with ``start`` high.
 A word with ``start`` high always begins a new packet. A packet cut short
@@ -417,6 +424,7 @@ by one and is otherwise unchanged. A request with ``hop`` zero is
 addressed to this node. The node executes it, sets ``response``, writes
 the read data over words 2 to 17 for a read, and writes ``status`` in word
 18. A write takes its data from words 2 to 17 and forwards them unchanged.
+A read answered BUSY or ERROR forwards words 2 to 17 unchanged.
 
 .. list-table:: Opcodes
    :header-rows: 1
@@ -493,8 +501,9 @@ Registers
    * - 0x01
      - ``status``
      - read
-     - ``[3:0]`` port idle, ``[7:4]`` port context memory cleared after
-       reset
+     - ``[3:0]`` port idle: the port is disabled and no word that it
+       accepted remains in the core clock domain. ``[7:4]`` port context
+       memory cleared after reset
    * - 0x02
      - ``counter_clear``
      - write
@@ -503,6 +512,9 @@ Registers
      - counter n of port p
      - read
      - 32 bits, wraps, cleared by core reset
+
+Bits that the table does not list read as 0 and are ignored on write. A
+``REG_WRITE`` to a read-only register answers ERROR and changes nothing.
 
 .. list-table:: Counters of a port
    :header-rows: 1
@@ -593,18 +605,24 @@ seen by the other side. Both sides clear their pointers and flags and hold
 ``valid`` and ``ready`` low until both domains are out of reset and the
 cleared state has crossed. ``mac<i>_rx_ready`` falls at the first ``mac_clk<i>`` edge after
 ``mac_rst_n<i>`` or ``core_rst_n`` is asserted, and a word transferred at
-that edge is discarded. It stays low while either is asserted and for a
-few cycles after the last of them is released. ``ring_out_valid`` falls at
-the first ``ring_clk`` edge after ``ring_rst_n`` is asserted. Likewise a
-word may still be transferred on ``mac<i>_tx`` at the first ``mac_clk<i>``
-edge after a reset is asserted, and none after it.
+that edge is discarded. It stays low while either is asserted. On an
+enabled port it rises again within five ``mac_clk<i>`` cycles after
+``mac_rst_n<i>`` alone is released. After ``core_rst_n``, the port waits
+for its context memory clear and its enable (see Port enable).
+``ring_out_valid`` falls at the first ``ring_clk`` edge after
+``ring_rst_n`` is asserted. The node drops the words that it samples at
+the first two ``ring_clk`` edges after ``ring_rst_n`` is released, and
+forwards and takes every word from the third. Likewise a word may still
+be transferred on ``mac<i>_tx`` at the first ``mac_clk<i>`` edge after a
+reset is asserted, and none after it.
 
-A frame whose first word has left on ``mac<i>_tx`` when a reset cuts it is
-ended by a single word with ``eof`` = EOFa (4), ``sof`` = 0, ``half`` = 1
-and ``data`` = 0, sent before any later frame. This also holds for a
-reset of ``mac_rst_n<i>`` alone, because the flag that records an open
-frame is cleared only when ``mac_rst_n<i>`` and ``core_rst_n`` are
-asserted together. A frame that is cut before its first word has left is
+A frame whose first word has left on ``mac<i>_tx`` when ``mac_rst_n<i>``
+or ``core_rst_n`` alone cuts it is ended by a single word with ``eof`` =
+EOFa (4), ``sof`` = 0, ``half`` = 1 and ``data`` = 0, sent before any
+later frame, because the flag that records an open frame survives a reset
+of either. When ``mac_rst_n<i>`` and ``core_rst_n`` are asserted together,
+the flag is cleared and the cut frame is not ended, so the MAC must be
+reset with them. A frame that is cut before its first word has left is
 not sent at all. A frame cut on the receive side is ended by the MAC side
 as seen by the block: the words after the reset up to the next ``sof``
 are discarded.
@@ -696,8 +714,8 @@ boundary.
    * - ``rsp_key``
      - in
      - 256
-     - beat 0: tweak key K2; beat 1: encrypt start when ``rsp_encrypt``,
-       else decrypt start
+     - beat 0: tweak key K2; beat 1: encrypt start when ``rsp_encrypt``
+       was high on beat 0, else decrypt start
    * - ``evt_frame``, ``evt_encrypt``, ``evt_decrypt``, ``evt_pass``,
        ``evt_crc_error``, ``evt_abort``, ``evt_overrun``,
        ``evt_misaligned``
@@ -748,10 +766,12 @@ gets 230 ps less. The ring clock tree's mean latency is at most 230 ps
 gets the same lead.
 
 Every lookup gets exactly two response beats, in consecutive cycles and in
-the order of the requests. A partition has at most two lookups
-outstanding, and its updates are at least four cycles apart. Updates get
-no response. A lookup returns ``rsp_hit`` low and ``rsp_key`` zero on both
-beats for a miss; ``rsp_lba`` and ``rsp_length`` then carry no meaning.
+the order of the requests. Outside ``rsp_valid``, and on beat 1 for every
+field but ``rsp_last`` and ``rsp_key``, the ``rsp_*`` fields carry no
+meaning. A partition has at most two lookups outstanding, and its updates
+are at least four cycles apart. Updates get no response. A lookup returns
+``rsp_hit`` low on beat 0 and ``rsp_key`` zero on both beats for a miss;
+``rsp_lba`` and ``rsp_length`` then carry no meaning.
 
 Lookup schedule
 ~~~~~~~~~~~~~~~

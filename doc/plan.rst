@@ -165,7 +165,10 @@ that follow count every MAC word of 64 bits between the first and the last
 word accepted. With one base for each slot, 48-byte frames starting 16 bytes
 ahead of a boundary were accepted at 10.191 Gb/s of 10.464 offered with
 three MAC words between frames (run B2); with two they are accepted as
-offered (run B3).
+offered (run B3). A port keeps line rate for every payload size when at
+least three MAC words separate frames (the Fibre Channel minimum). Back to
+back, 48- to 64-byte payloads fall below it (13.09 Gb/s at 48 bytes in run
+B3).
 
 Lookup and context update
 -------------------------
