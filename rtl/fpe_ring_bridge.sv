@@ -75,23 +75,26 @@ module fpe_ring_bridge (
   );
 
   // ring side request registers, held until the acknowledge returns
-  logic        request_toggle;
-  logic [3:0]  request_opcode;
-  logic [9:0]  request_address;
-  logic        acknowledge_toggle;
-  logic        acknowledge_seen;
-  logic        core_alive;
-  logic        core_alive_seen;
+  logic         request_toggle;
+  logic [3:0]   request_opcode;
+  logic [9:0]   request_address;
+  logic [255:0] request_data;
+  logic         acknowledge_toggle;
+  logic         acknowledge_seen;
+  logic         core_alive;
+  logic         core_alive_seen;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_side_rst_n) begin
       request_toggle  <= 1'b0;
       request_opcode  <= '0;
       request_address <= '0;
+      request_data    <= '0;
     end else if (issue) begin
       request_toggle  <= !request_toggle;
       request_opcode  <= issue_opcode;
       request_address <= issue_address;
+      request_data    <= write_data;
     end
   end
 
@@ -255,7 +258,7 @@ module fpe_ring_bridge (
     if (!core_side_rst_n)
       data <= '0;
     else if (load_write)
-      data <= write_op ? write_data : '0;
+      data <= write_op ? request_data : '0;
     else if (load_context)
       data <= context_data;
     else if (load_register)

@@ -67,7 +67,7 @@ module fpe_ring_node (
 
   logic        receive_active;
   logic [4:0]  receive_count;
-  logic        receive_sequence;
+  logic [3:0]  receive_sequence;
   logic        receive_addressed;
   logic [3:0]  receive_opcode;
   logic [9:0]  receive_address;
@@ -102,7 +102,7 @@ module fpe_ring_node (
     if (!rst_n) begin
       receive_active    <= 1'b0;
       receive_count     <= '0;
-      receive_sequence  <= 1'b0;
+      receive_sequence  <= '0;
       receive_addressed <= 1'b0;
       receive_opcode    <= '0;
       receive_address   <= '0;
@@ -112,7 +112,7 @@ module fpe_ring_node (
     end else if (head_start) begin
       receive_active    <= 1'b1;
       receive_count     <= 5'd1;
-      receive_sequence  <= !receive_sequence;
+      receive_sequence  <= receive_sequence + 4'd1;
       receive_addressed <= (head_data[15:10] == 6'd0) & !head_data[7];
       receive_opcode    <= head_data[3:0];
     end else if (receive_active) begin
@@ -129,8 +129,8 @@ module fpe_ring_node (
   // one bridge request at a time, and a read may wait for the previous one until its data is due
   logic issue_read;
   logic issue_write;
-  logic job_report;
-  logic job_sequence;
+  logic       job_report;
+  logic [3:0] job_sequence;
 
   assign issue_read  = receive_active & receive_addressed & receive_read & !receive_error & !receive_issued
                      & (receive_count >= 5'd2) & (receive_count <= 5'd10);
@@ -160,7 +160,7 @@ module fpe_ring_node (
 
   logic       send_active;
   logic [4:0] send_count;
-  logic       send_sequence;
+  logic [3:0] send_sequence;
   logic       send_addressed;
   logic       send_read;
   logic       send_error;
@@ -181,7 +181,7 @@ module fpe_ring_node (
     if (!rst_n) begin
       send_active    <= 1'b0;
       send_count     <= '0;
-      send_sequence  <= 1'b0;
+      send_sequence  <= '0;
       send_addressed <= 1'b0;
       send_read      <= 1'b0;
       send_error     <= 1'b0;
@@ -192,7 +192,7 @@ module fpe_ring_node (
     end else if (tail_start) begin
       send_active    <= 1'b1;
       send_count     <= 5'd1;
-      send_sequence  <= !send_sequence;
+      send_sequence  <= send_sequence + 4'd1;
       send_addressed <= intact & (tail_data[15:10] == 6'd0) & !tail_data[7];
       send_read      <= receive_read;
       send_error     <= receive_error;
@@ -211,10 +211,12 @@ module fpe_ring_node (
   end
 
   // ownership of the bridge result
+  // sequence numbers count packet starts in four bits, because the send side can be as many as eight starts
+  // behind a read when it is issued, and the job must match none of them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_report   <= 1'b0;
-      job_sequence <= 1'b0;
+      job_sequence <= '0;
     end else if (issue) begin
       job_report   <= 1'b1;
       job_sequence <= receive_sequence;
