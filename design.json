@@ -59,7 +59,11 @@
       "+test=resets +seed=2",
       "+test=memories",
       "+test=receive_edges",
-      "+test=engine_edges"
+      "+test=engine_edges",
+      "+test=ring_cuts",
+      "+test=ring_stall",
+      "+test=update_spacing +mac=aligned",
+      "+test=crc_order"
     ]
   },
   "spec": "doc/interface.rst",

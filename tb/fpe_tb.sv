@@ -9,6 +9,7 @@ module fpe_tb;
   real core_period = 1.0;
   real ring_period = 10.0;
   longint mac_period_fs[4] = '{4705000, 4705150, 4705300, 4704850};
+  real mac_phase_ns[4] = '{0.41, 1.54, 2.67, 3.80};
   int tx_throttle = 0;
   int frame_gap = 0;
   int tx_ready_percent = 100;
@@ -164,9 +165,15 @@ module fpe_tb;
   endfunction
 
   // clocks
+  // core_clk holds low from its next rising edge while core_clock_on is low, and keeps its phase
+  bit core_clock_on = 1;
+
   initial begin
     wait (options_ready);
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = core_clk ? 1'b0 : core_clock_on;
+    end
   end
 
   initial begin
@@ -182,7 +189,7 @@ module fpe_tb;
       longint now_ps;
       longint next_ps;
       wait (options_ready);
-      #(0.41 + 1.13 * g);
+      #(mac_phase_ns[g]);
       edges = 0;
       now_ps = 0;
       forever begin
@@ -323,6 +330,8 @@ module fpe_tb;
   end
 
   // transmit side, checked as the MAC receiver
+  int capture_port = -1;
+  byte_t captured[$];
   bit held_word[4] = '{0, 0, 0, 0};
   logic [70:0] held_value[4];
   int held_cuts[4] = '{0, 0, 0, 0};
@@ -463,6 +472,9 @@ module fpe_tb;
         value = {tx_valid[g], tx_sof[g], tx_eof[g], tx_half[g], tx_data[g]};
         if (checking && held_word[g] && held_cuts[g] == lanes[g].cuts && value != held_value[g])
           fail($sformatf("port %0d tx word changed or dropped before it was taken", g));
+        if (capture_port == g && tx_valid[g] && tx_ready[g])
+          for (int k = 0; k < (tx_half[g] ? 4 : 8); k++)
+            captured.push_back(tx_data[g][63 - 8 * k -: 8]);
         if (checking && tx_valid[g] && tx_ready[g]) begin
           lanes[g].sent_words++;
           if (check_tx_word(g, tx_data[g], tx_sof[g], tx_eof[g], tx_half[g]))
@@ -476,6 +488,76 @@ module fpe_tb;
           tx_ready[g] = chance.below(100) >= tx_throttle;
         else
           tx_ready[g] = tx_ready_percent >= 100 || chance.below(100) < tx_ready_percent;
+      end
+    end
+  end
+
+  // partition request ports: updates at least four cycles apart, at most two lookups outstanding
+  logic [3:0] port_clock;
+  logic [3:0] port_reset_n;
+  logic [3:0] port_request;
+  logic [3:0] port_update;
+  logic [3:0] port_first_beat;
+  logic [3:0] port_last_beat;
+  assign port_clock = {dut.u_port3.core_clk, dut.u_port2.core_clk, dut.u_port1.core_clk, dut.u_port0.core_clk};
+  assign port_reset_n = {dut.u_port3.core_rst_n & dut.u_port3.mac_rst_n, dut.u_port2.core_rst_n & dut.u_port2.mac_rst_n,
+                         dut.u_port1.core_rst_n & dut.u_port1.mac_rst_n, dut.u_port0.core_rst_n & dut.u_port0.mac_rst_n};
+  assign port_request = {dut.u_port3.req_valid, dut.u_port2.req_valid, dut.u_port1.req_valid, dut.u_port0.req_valid};
+  assign port_update = {dut.u_port3.req_update, dut.u_port2.req_update, dut.u_port1.req_update, dut.u_port0.req_update};
+  assign port_last_beat = {dut.u_port3.rsp_valid & dut.u_port3.rsp_last, dut.u_port2.rsp_valid & dut.u_port2.rsp_last,
+                           dut.u_port1.rsp_valid & dut.u_port1.rsp_last, dut.u_port0.rsp_valid & dut.u_port0.rsp_last};
+  assign port_first_beat = {dut.u_port3.rsp_valid & !dut.u_port3.rsp_last, dut.u_port2.rsp_valid & !dut.u_port2.rsp_last,
+                            dut.u_port1.rsp_valid & !dut.u_port1.rsp_last, dut.u_port0.rsp_valid & !dut.u_port0.rsp_last};
+  int updates_seen[4] = '{0, 0, 0, 0};
+  int closest_updates[4] = '{1 << 30, 1 << 30, 1 << 30, 1 << 30};
+  int lookups_seen[4] = '{0, 0, 0, 0};
+  int slowest_lookup[4] = '{0, 0, 0, 0};
+
+  for (genvar g = 0; g < 4; g++) begin : request_check
+    initial begin
+      int since_update;
+      int outstanding;
+      int latency;
+      longint cycle;
+      longint launches[$];
+      wait (options_ready);
+      since_update = 1 << 30;
+      outstanding = 0;
+      cycle = 0;
+      forever begin
+        @(posedge port_clock[g]);
+        cycle++;
+        if (since_update < (1 << 30))
+          since_update++;
+
+        // lookups still in flight at a reset may answer after it, so the count only restarts
+        if (!port_reset_n[g]) begin
+          since_update = 1 << 30;
+          outstanding = 0;
+          launches.delete();
+        end else if (port_request[g] && port_update[g]) begin
+          updates_seen[g]++;
+          if (since_update < closest_updates[g])
+            closest_updates[g] = since_update;
+          if (since_update < 4)
+            fail($sformatf("port %0d sent updates %0d cycles apart, index %02h", g, since_update,
+                           g == 0 ? dut.u_port0.req_index : g == 1 ? dut.u_port1.req_index
+                           : g == 2 ? dut.u_port2.req_index : dut.u_port3.req_index));
+          since_update = 0;
+        end else if (port_request[g]) begin
+          lookups_seen[g]++;
+          launches.push_back(cycle - 1);
+          outstanding++;
+          if (outstanding > 2)
+            fail($sformatf("port %0d has %0d lookups outstanding", g, outstanding));
+        end
+        if (port_reset_n[g] && port_first_beat[g] && launches.size() > 0) begin
+          latency = int'(cycle - launches.pop_front());
+          if (latency > slowest_lookup[g])
+            slowest_lookup[g] = latency;
+        end
+        if (port_reset_n[g] && port_last_beat[g] && outstanding > 0)
+          outstanding--;
       end
     end
   end
@@ -598,16 +680,16 @@ module fpe_tb;
     ring_in_data = '0;
   endtask
 
-  // a packet cut short by the start of the next
-  task automatic ring_send_cut(packet_t cut, int count, packet_t request, output int first);
+  // a packet cut short by the start of the next, after idle empty cycles
+  task automatic ring_send_cut(packet_t cut, int count, int idle, packet_t request, output int first);
     @(posedge ring_clk);
     #1;
-    for (int k = 0; k < count + 19; k++) begin
-      if (k == count)
+    for (int k = 0; k < count + idle + 19; k++) begin
+      if (k == count + idle)
         first = ring_cycle;
-      ring_in_valid = 1;
-      ring_in_start = k == 0 || k == count;
-      ring_in_data = k < count ? packet_word(cut, k) : packet_word(request, k - count);
+      ring_in_valid = k < count || k >= count + idle;
+      ring_in_start = k == 0 || k == count + idle;
+      ring_in_data = k < count ? packet_word(cut, k) : (k < count + idle ? 16'h0000 : packet_word(request, k - count - idle));
       @(posedge ring_clk);
       #1;
     end
@@ -884,6 +966,10 @@ module fpe_tb;
                lanes[p].frames_offered, lanes[p].frames_checked, lanes[p].frames_dropped, lanes[p].frames_cut,
                lanes[p].accepted_words, lanes[p].sent_words);
     $display("ring: %0d requests, %0d BUSY answers", ring_requests, busy_answers);
+    for (int p = 0; p < ports; p++)
+      if (updates_seen[p] > 1)
+        $display("port %0d: %0d lookups, slowest with beat 0 at edge %0d, %0d updates, closest %0d cycles apart", p,
+                 lookups_seen[p], slowest_lookup[p], updates_seen[p], closest_updates[p]);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1170,7 +1256,7 @@ module fpe_tb;
     request = make_packet(6'd0, REG_WRITE, 16'h0000, 256'h3);
     request[295] = 1'b1;
     pass_packet(request, "answered request");
-    ring_send_cut(make_packet(6'd0, REG_WRITE, 16'h0000, 256'h9), 8, make_packet(6'd0, REG_READ, 16'h0000, '0), first);
+    ring_send_cut(make_packet(6'd0, REG_WRITE, 16'h0000, 256'h9), 8, 0, make_packet(6'd0, REG_READ, 16'h0000, '0), first);
     ring_collect(first, 19, response, complete);
     if (!complete || packet_word(response, 18) != STATUS_DONE || response[47:16] != 0)
       fail($sformatf("read behind a cut packet answered %04h with control %08h", packet_word(response, 18), response[47:16]));
@@ -1673,6 +1759,297 @@ module fpe_tb;
       check_counters(p, 0, counter_count - 1);
   endtask
 
+  // a request to this node right behind a cut packet
+  task automatic test_ring_cuts();
+    packet_t cuts[5];
+    string names[5] = '{"REG_WRITE with hop 3", "CTX_READ with hop 3", "CTX_WRITE", "REG_WRITE", "KEY_STAGE"};
+    packet_t response;
+    bit complete;
+    int first;
+    int cases;
+    int answered;
+    logic [31:0] value;
+    context_t entry;
+    start_block();
+
+    // values that no cut packet may change
+    set_enables(4'h5);
+    entry = {chance.next(), chance.next(), chance.next(), chance.next()};
+    write_context(1, 8'h33, entry);
+
+    cuts[0] = make_packet(6'd3, REG_WRITE, 16'h0000, 256'hA);
+    cuts[1] = make_packet(6'd3, CTX_READ, 16'h0133, '0);
+    cuts[2] = make_packet(6'd0, CTX_WRITE, 16'h0133, {chance.next(), chance.next(), chance.next(), chance.next()});
+    cuts[3] = make_packet(6'd0, REG_WRITE, 16'h0000, 256'hA);
+    cuts[4] = make_packet(6'd0, KEY_STAGE, 16'h0002, {chance.next(), chance.next(), chance.next(), chance.next()});
+    cases = 0;
+    answered = 0;
+    for (int kind = 0; kind < 5; kind++)
+      for (int count = 1; count < 8; count++)
+        for (int idle = 0; idle < 3; idle++) begin
+          #300;
+          ring_send_cut(cuts[kind], count, idle, make_packet(6'd0, REG_READ, 16'h0000, '0), first);
+          ring_collect(first, 19, response, complete);
+          cases++;
+          if (complete && packet_word(response, 18) == STATUS_DONE && response[271:16] == 256'h5)
+            answered++;
+          else
+            fail($sformatf("control read behind a %s cut to %0d words, %0d idle cycles, answered %04h with data %08h",
+                           names[kind], count, idle, packet_word(response, 18), response[47:16]));
+        end
+    $display("read behind a cut packet: %0d of %0d cases answered DONE with control", answered, cases);
+    reg_read(REG_CONTROL, value);
+    if (value != 32'h5)
+      fail($sformatf("control %08h after cut writes, expected 00000005", value));
+    check_context(1, 8'h33);
+  endtask
+
+  // a write stalled by a stopped core_clk, with a later request that carries data
+  int stall_trials = 0;
+  int stall_old = 0;
+  int stall_new = 0;
+
+  function automatic logic [255:0] marked_data(logic [3:0] nibble);
+    logic [255:0] value;
+    value = {chance.next(), chance.next(), chance.next(), chance.next()};
+    for (int w = 0; w < 16; w++)
+      value[16 * w +: 4] = nibble;
+    return value;
+  endfunction
+
+  task automatic stall_trial(bit control_write, bit second_register, real restart_delay);
+    context_t old_entry;
+    context_t new_entry;
+    context_t other_entry;
+    context_t seen;
+    logic [31:0] old_control;
+    logic [31:0] new_control;
+    logic [31:0] value;
+    logic [255:0] second_data;
+    logic [255:0] read_data;
+    logic [15:0] status;
+    logic [15:0] second_status;
+    packet_t second;
+    packet_t response;
+    bit complete;
+    int first;
+    int port;
+    int other_port;
+    string what;
+    string stalled_names[2] = '{"CTX_WRITE", "REG_WRITE of control"};
+    string second_names[2] = '{"CTX_WRITE", "REG_WRITE"};
+    port = stall_trials % 4;
+    other_port = (stall_trials + stall_trials / 4) % 4;
+    stall_trials++;
+
+    // the value before, written with DONE
+    old_control = stall_trials % 2 ? 32'h3 : 32'h5;
+    new_control = stall_trials % 2 ? 32'h5 : 32'h3;
+    old_entry = {chance.next(), chance.next(), chance.next(), chance.next()};
+    new_entry = {chance.next(), chance.next(), chance.next(), chance.next()};
+    if (control_write)
+      reg_write(REG_CONTROL, old_control);
+    else
+      write_context(port, 8'h21, old_entry);
+    #200;
+
+    // the write meets a stopped core_clk
+    core_clock_on = 0;
+    #20;
+    if (control_write)
+      ring_once(REG_WRITE, {8'h00, REG_CONTROL}, {224'h0, new_control}, status, read_data);
+    else
+      ring_once(CTX_WRITE, {6'h00, 2'(port), 8'h21}, new_entry, status, read_data);
+    if (status != STATUS_BUSY)
+      fail($sformatf("write answered %04h with core_clk stopped, expected BUSY", status));
+
+    // a second request with data, with core_clk started again before it or inside it
+    second_data = marked_data(4'hC);
+    if (second_register)
+      second = make_packet(6'd0, REG_WRITE, {8'h00, REG_CLEAR}, second_data);
+    else
+      second = make_packet(6'd0, CTX_WRITE, {6'h00, 2'(other_port), 8'h22}, second_data);
+    fork
+      begin
+        repeat (3)
+          @(posedge ring_clk);
+        ring_send(second, 19, first);
+      end
+      begin
+        @(posedge ring_clk);
+        #(restart_delay);
+        core_clock_on = 1;
+      end
+    join
+    ring_collect(first, 19, response, complete);
+    second_status = packet_word(response, 18);
+    #300;
+
+    // the stalled write took its own data or none
+    what = $sformatf("trial %0d (%s, then %s, core_clk back %0.1f ns after the edge 4 ring cycles before the second request)",
+                     stall_trials, stalled_names[control_write], second_names[second_register], restart_delay);
+    allow_busy = 1;
+    if (control_write) begin
+      reg_read(REG_CONTROL, value);
+      if (value == old_control)
+        stall_old++;
+      else if (value == new_control)
+        stall_new++;
+      else
+        fail($sformatf("%s: control %08h, written were %08h and %08h", what, value, old_control, new_control));
+    end else begin
+      ring_do(CTX_READ, {6'h00, 2'(port), 8'h21}, '0, read_data);
+      seen = read_data;
+      if (seen == old_entry)
+        stall_old++;
+      else if (seen == new_entry)
+        stall_new++;
+      else
+        fail($sformatf("%s: entry %0d/21 holds %s, written were %s and %s", what, port, context_text(seen),
+                       context_text(old_entry), context_text(new_entry)));
+      model.contexts[port][8'h21] = seen;
+    end
+
+    // the second request itself, executed when DONE
+    if (!second_register) begin
+      other_entry = model.contexts[other_port][8'h22];
+      ring_do(CTX_READ, {6'h00, 2'(other_port), 8'h22}, '0, read_data);
+      seen = read_data;
+      if (seen != second_data && (second_status == STATUS_DONE || seen != other_entry))
+        fail($sformatf("%s: second write answered %04h left entry %0d/22 %s", what, second_status, other_port,
+                       context_text(seen)));
+      model.contexts[other_port][8'h22] = seen;
+    end
+    allow_busy = 0;
+  endtask
+
+  task automatic test_ring_stall();
+    real delays[12] = '{5.0, 24.0, 37.0, 46.0, 55.0, 63.0, 72.0, 84.0, 97.0, 113.0, 141.0, 187.0};
+    start_block();
+
+    // enables change under the test, and no frame is offered
+    for (int p = 0; p < ports; p++)
+      port_enabled[p] = 1;
+    for (int kind = 0; kind < 4; kind++)
+      foreach (delays[k])
+        stall_trial(kind / 2, kind % 2, delays[k]);
+    $display("stalled writes: %0d trials, %0d kept the old value, %0d took the new one", stall_trials, stall_old,
+             stall_new);
+  endtask
+
+  // a tracked frame whose lookup waits at the key store, then a frame with no payload right behind it
+  task automatic test_update_spacing();
+    fpe_exchange straddling[4];
+    fpe_exchange empty[4];
+    fpe_frame frame;
+    logic [15:0] status;
+    logic [255:0] read_data;
+    int idle;
+    int late;
+    start_block();
+    install_key(1, key_a1, key_a2);
+    install_key(2, key_b1, key_b2);
+    for (int p = 0; p < ports; p++) begin
+      straddling[p] = new(8'h21, {8'h71, 24'(p)}, p % 2, 1 + p % 2, 64'h4000 * (p + 1), 24'hFFFFFF);
+      empty[p] = new(8'h22, {8'h72, 24'(p)}, (p + 1) % 2, 2 - p % 2, 64'h5000 * (p + 1), 24'hFFFFFF);
+      write_context(p, straddling[p].index, straddling[p].entry());
+      write_context(p, empty[p].index, empty[p].entry());
+    end
+    set_enables(4'hF);
+
+    // frame A on every port, so that one lookup waits three cycles at the key store, and frame B on one port. the
+    // second pass adds a key commit whose ring request leads the frames by 173 to 195 ns, which in this bench brings
+    // it to the key store with the lookups, for the fourth cycle.
+    for (int trial = 0; trial < 72; trial++) begin
+      late = trial < 48 ? (trial / 12) % 4 : (trial / 6) % 4;
+      idle = trial < 48 ? (trial / 4) % 3 : trial % 3;
+      if (trial >= 48) begin
+        fork
+          ring_once(KEY_COMMIT, 16'h0009, '0, status, read_data);
+        join_none
+        #(173.0 + (trial * 7) % 23);
+      end
+      @(posedge mac_clk[0]);
+      #1.5;
+      for (int p = 0; p < ports; p++)
+        offer(exchange_frame(p, straddling[p], 32'h1F0, 32));
+      frame = exchange_frame(late, empty[late], 32'h0, 0);
+      frame.gap_before = idle;
+      offer(frame);
+      wait_drained(5000.0);
+      if (trial >= 48)
+        #400;
+    end
+    for (int p = 0; p < ports; p++) begin
+      check_counters(p, 0, counter_count - 1);
+      check_context(p, straddling[p].index);
+      check_context(p, empty[p].index);
+    end
+  endtask
+
+  // CRC field in the order of IEEE 802.3, with the bench's own routine held to the standard's check value
+  task automatic test_crc_order();
+    fpe_frame frame;
+    fpe_frame seen;
+    fpe_exchange exchange;
+    logic [31:0] value;
+    word_t crc;
+    word_t field;
+    string text;
+    text = "123456789";
+    frame = new();
+    for (int k = 0; k < 9; k++)
+      frame.bytes.push_back(text[k]);
+    repeat (4)
+      frame.bytes.push_back(8'h00);
+    crc = frame.crc_over(9);
+    frame.seal();
+    if (crc != 32'hCBF43926 || {frame.bytes[9], frame.bytes[10], frame.bytes[11], frame.bytes[12]} != 32'h2639F4CB)
+      fail($sformatf("bench CRC of '123456789' is %08h carried as %02h %02h %02h %02h, expected cbf43926 as 26 39 f4 cb",
+                     crc, frame.bytes[9], frame.bytes[10], frame.bytes[11], frame.bytes[12]));
+
+    // a tracked frame on port 0, and the same frame on port 1, where it misses
+    start_block();
+    install_key(1, key_a1, key_a2);
+    exchange = new(8'h3b, 32'h6e00_4410, 1, 1, 64'h0000_0000_0002_7100, 24'hFFFFFF);
+    write_context(0, exchange.index, exchange.entry());
+    set_enables(4'h3);
+    captured.delete();
+    capture_port = 0;
+    frame = exchange_frame(0, exchange, 32'h3B30, 128);
+    offer(frame);
+    offer(exchange_frame(1, exchange, 32'h3B30, 128));
+    wait_drained(10000.0);
+    capture_port = -1;
+
+    for (int p = 0; p < 2; p++) begin
+      reg_read(8'(8'h10 + 16 * p + CNT_CRC_ERROR), value);
+      if (value != 0)
+        fail($sformatf("port %0d counted %0d crc_error for a frame with a good CRC in IEEE 802.3 order", p, value));
+    end
+    reg_read(8'(8'h10 + CNT_ENCRYPTED), value);
+    if (value != 1)
+      fail($sformatf("port 0 encrypted %0d frames, expected the one tracked frame", value));
+
+    // the field sent, against the CRC of the bytes sent
+    seen = new();
+    seen.bytes = captured;
+    if (seen.bytes.size() != frame.bytes.size()) begin
+      fail($sformatf("port 0 sent %0d bytes for a frame of %0d", seen.bytes.size(), frame.bytes.size()));
+    end else begin
+      crc = seen.crc_over(seen.bytes.size() - 4);
+      field = {seen.bytes[152], seen.bytes[153], seen.bytes[154], seen.bytes[155]};
+      $display("tracked frame at offset 3b30: CRC %08h, field sent %08h", crc, field);
+      if (field != {crc[7:0], crc[15:8], crc[23:16], crc[31:24]})
+        fail($sformatf("tracked frame at offset 3b30 left with CRC field %08h, expected %02h%02h%02h%02h (C %08h, C[7:0] first)",
+                       field, crc[7:0], crc[15:8], crc[23:16], crc[31:24], crc));
+      if (seen.word(3) == frame.word(3) && seen.word(4) == frame.word(4))
+        fail("tracked frame at offset 3b30 left with its first block in clear");
+    end
+    check_counters(0, 0, counter_count - 1);
+    check_counters(1, 0, counter_count - 1);
+  endtask
+
   // IEEE Std 1619-2007, Annex B, vector 10: ciphertext of bytes 0 to 255 twice, data unit ff
   localparam logic [4095:0] VECTOR10_CIPHER = {
     256'h1c3b3a102f770386e4836c99e370cf9bea00803f5e482357a4ae12d414a3e63b,
@@ -2045,6 +2422,42 @@ module fpe_tb;
 
   initial begin
     wait (options_ready);
+    if (test_name == "ring_cuts") begin
+      run_known = 1;
+      test_ring_cuts();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (options_ready);
+    if (test_name == "ring_stall") begin
+      run_known = 1;
+      test_ring_stall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (options_ready);
+    if (test_name == "update_spacing") begin
+      run_known = 1;
+      test_update_spacing();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (options_ready);
+    if (test_name == "crc_order") begin
+      run_known = 1;
+      test_crc_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (options_ready);
     #1;
     if (!run_known) begin
       $display("BENCH FAIL unknown run %s", test_name);
@@ -2076,6 +2489,11 @@ module fpe_tb;
     void'($value$plusargs("frame_gap=%d", frame_gap));
     if ($value$plusargs("mac=%s", mac_speed) && mac_speed == "slow")
       mac_period_fs = '{4706353, 4706200, 4706300, 4706100};
+    // one frequency and phase on every port, so that frames offered together meet at the key store
+    if ($value$plusargs("mac=%s", mac_speed) && mac_speed == "aligned") begin
+      mac_period_fs = '{4705000, 4705000, 4705000, 4705000};
+      mac_phase_ns = '{0.41, 0.41, 0.41, 0.41};
+    end
     chance = new(seed);
     if (self_test() != 0) begin
       $display("BENCH FAIL the bench's AES model fails FIPS 197 C.3");
