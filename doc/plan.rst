@@ -379,7 +379,12 @@ skew budget, instead of hold buffers on 1,856 inputs. The SRAM's own clock
 buffer is fed from the net on its earliest input register's clock path
 that gives at least that lead, and delay buffers ahead of it take up what
 the lead exceeds by a buffer stage, since each ps of lead is lost to setup
-on the SRAM's inputs.
+on the SRAM's inputs. The lead grows on routed wires, since the
+registers' leaf nets slow down more than the SRAM's short branch. So on
+the tree stage's trial route, an SRAM pin that would stand more than 85 ps
+ahead of the latest register of the block gets further delay buffers ahead
+of its own buffer, which keeps every SRAM pin inside the block-wide skew,
+and the hold repair covers the inputs that lose their lead.
 
 ``core_clk``, ``ring_clk``, the ring, ``core_rst_n``, ``ring_rst_n`` and
 the scan pins are on the north edge. Partitions route on M1 to M6 and the

@@ -34,8 +34,8 @@ if { $::balance_stage ni {routed report} } {
 # into a subtree for the gates and one for the registers (the net's name
 # with _regs), and balances them at the gates' clock pins, so the registers
 # behind the leaf gates arrive a gate's delay after the others.
-proc branch_head { inst } {
-  set term [$inst findITerm CLK]
+proc branch_head { inst { pin CLK } } {
+  set term [$inst findITerm $pin]
   set regs_root ""
   while { 1 } {
     set net [$term getNet]
@@ -198,6 +198,7 @@ if { $::balance_stage eq "subtrees" } {
   set target [expr { $pin_sum / 4 + $::env(PORT_CORE_LATENCY) }]
   puts [format "balance (routed): partition pins at %.1f ps on average, target %.1f ps" [expr { $pin_sum / 4 }] $target]
   set plan {}
+  set shift_of [dict create]
   dict for {name pins} $branches {
     set head [$block findInst $name]
     set before [middle_late $pins]
@@ -253,6 +254,68 @@ if { $::balance_stage eq "subtrees" } {
       for { set i 0 } { $i < $change } { incr i } {
         delay_step $head $i routed_delay
       }
+    }
+  }
+
+  # SRAM clock pins inside the block-wide skew
+  # The SRAM clock pins lead their input registers (flow/fpe_top/post_cts.tcl),
+  # and with the regions' spread a lead of 50 ps put them up to 108 ps ahead
+  # of the latest register (run T16). Each SRAM whose pin, with its region's
+  # chain change, would stand more than SRAM_SKEW_LIMIT ahead of the latest
+  # register of the block gets delay buffers ahead of its clock buffer; the
+  # hold repair then covers the inputs that lose their lead.
+  set window_max -1e9
+  foreach {name head chain change} $plan {
+    set arrivals [lmap pin [dict get $branches $name] { get_property [get_pins $pin] arrival_max_rise }]
+    set window_max [expr { max($window_max, [tcl::mathfunc::max {*}$arrivals] + $change * $step) }]
+    dict set shift_of $name [expr { $change * $step }]
+  }
+  foreach port {0 1 2 3} {
+    set pin_late [get_property [get_pins u_port$port/core_clk] arrival_max_rise]
+    set window_max [expr { max($window_max, $pin_late + $::env(PORT_CORE_LATENCY_MAX)) }]
+  }
+  set floor [expr { $window_max - $::env(SRAM_SKEW_LIMIT) }]
+  set late_srams {}
+  foreach inst [$block getInsts] {
+    if { ![string match fakeram7_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set name [$inst getName]
+    set buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    set found [branch_head $inst clk]
+    if { $found eq "" } {
+      utl::error FLW 35 "balance: no branch above the clock of $name"
+    }
+    set branch [[lindex $found 0] getName]
+    set expected [expr { [get_property [get_pins $name/clk] arrival_max_rise] + [dict get $shift_of $branch] }]
+    puts [format "balance (routed): %s clock expected at %.1f ps, floor %.1f ps (latest register %.1f ps)" \
+      $name $expected $floor $window_max]
+    # under half a chain buffer short stays, inside the limit's margin
+    if { $expected < $floor - 10 } {
+      lappend late_srams $name $buffer [expr { $floor - $expected }]
+    }
+  }
+  if { [llength $late_srams] } {
+    # one buffer each to measure its step on placement parasitics, then the rest
+    estimate_parasitics -placement
+    set base [dict create]
+    foreach {name buffer need} $late_srams {
+      dict set base $name [get_property [get_pins $name/clk] arrival_max_rise]
+      delay_step $buffer 0 window
+    }
+    estimate_parasitics -placement
+    # A trial of this stage read the chains' buffers on global-route
+    # parasitics 1.1 to 1.3 times as slow as on placement parasitics, and
+    # whole steps rounded up put three SRAM pins 18 to 43 ps past the floor,
+    # each ps of it lost to hold on the SRAM's inputs, so the count is rounded.
+    foreach {name buffer need} $late_srams {
+      set sram_step [expr { 1.25 * ([get_property [get_pins $name/clk] arrival_max_rise] - [dict get $base $name]) }]
+      set count [expr { $sram_step > 0 ? max(1, min(12, int(round($need / $sram_step)))) : 1 }]
+      for { set i 1 } { $i < $count } { incr i } {
+        delay_step $buffer $i window
+      }
+      puts [format "balance (routed): %s %.1f ps short of the floor, %d delay buffers of %.1f ps" \
+        $name $need $count $sram_step]
     }
   }
   estimate_parasitics -placement

@@ -103,16 +103,21 @@ export TRUNK_GATE = ICGx5_ASAP7_75t_SL
 # The top regions and the ungated branch are brought to the partitions'
 # latency by chains of delay buffers (flow/fpe_top/balance.tcl).
 # PORT_CORE_LATENCY is the middle of the partition's late latencies from its
-# core_clk pin to its registers at the slow corner in ps (trunk report of
-# run R6: 264.8 to 321.7).
+# core_clk pin to its registers at the slow corner in ps, and
+# PORT_CORE_LATENCY_MAX the latest (trunk report of run R6: 264.8 to 321.7).
 export TRUNK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export PORT_CORE_LATENCY = 293
+export PORT_CORE_LATENCY_MAX = 322
 # Each SRAM's clock pin gets a buffer of its own, fed from the tree so that
 # the pin is clocked about SRAM_CLOCK_LEAD ps ahead of its earliest input
 # register (design review R8).
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER_DELAY = 25
 export SRAM_CLOCK_LEAD = 50
+# No SRAM clock pin stands more than SRAM_SKEW_LIMIT ps ahead of the latest
+# register of the block at the tree stage's trial route, 15 ps inside the
+# 100 ps block-wide skew for the trial route's error (flow/fpe_top/balance.tcl).
+export SRAM_SKEW_LIMIT = 85
 
 # routing
 # M8 and M9 carry only the supply mesh.
