@@ -396,6 +396,11 @@ module fpe_ctx_pipe (
   assign busy = request_valid | read_valid | entry_valid | buffer_pending | (outstanding != 2'd0)
               | rsp_valid | evt_out_of_order | evt_update_miss;
 
+  // the partition sends its updates at least four cycles apart, as the write buffer below needs
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(req_valid & req_update & ($past(req_valid & req_update, 1) | $past(req_valid & req_update, 2)
+      | $past(req_valid & req_update, 3))));
+
   // at most two lookups outstanding, so the waiting queue never overflows
   assert property (@(posedge clk) disable iff (!rst_n) !(wait_valid[1] & is_lookup & !key_grant));
 
