@@ -60,10 +60,7 @@
       "+test=memories",
       "+test=receive_edges",
       "+test=engine_edges",
-      "+test=ring_cuts",
-      "+test=ring_stall",
-      "+test=update_spacing +mac=aligned",
-      "+test=crc_order"
+      "+test=update_spacing +mac=aligned"
     ]
   },
   "spec": "doc/interface.rst",

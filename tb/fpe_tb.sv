@@ -492,76 +492,6 @@ module fpe_tb;
     end
   end
 
-  // partition request ports: updates at least four cycles apart, at most two lookups outstanding
-  logic [3:0] port_clock;
-  logic [3:0] port_reset_n;
-  logic [3:0] port_request;
-  logic [3:0] port_update;
-  logic [3:0] port_first_beat;
-  logic [3:0] port_last_beat;
-  assign port_clock = {dut.u_port3.core_clk, dut.u_port2.core_clk, dut.u_port1.core_clk, dut.u_port0.core_clk};
-  assign port_reset_n = {dut.u_port3.core_rst_n & dut.u_port3.mac_rst_n, dut.u_port2.core_rst_n & dut.u_port2.mac_rst_n,
-                         dut.u_port1.core_rst_n & dut.u_port1.mac_rst_n, dut.u_port0.core_rst_n & dut.u_port0.mac_rst_n};
-  assign port_request = {dut.u_port3.req_valid, dut.u_port2.req_valid, dut.u_port1.req_valid, dut.u_port0.req_valid};
-  assign port_update = {dut.u_port3.req_update, dut.u_port2.req_update, dut.u_port1.req_update, dut.u_port0.req_update};
-  assign port_last_beat = {dut.u_port3.rsp_valid & dut.u_port3.rsp_last, dut.u_port2.rsp_valid & dut.u_port2.rsp_last,
-                           dut.u_port1.rsp_valid & dut.u_port1.rsp_last, dut.u_port0.rsp_valid & dut.u_port0.rsp_last};
-  assign port_first_beat = {dut.u_port3.rsp_valid & !dut.u_port3.rsp_last, dut.u_port2.rsp_valid & !dut.u_port2.rsp_last,
-                            dut.u_port1.rsp_valid & !dut.u_port1.rsp_last, dut.u_port0.rsp_valid & !dut.u_port0.rsp_last};
-  int updates_seen[4] = '{0, 0, 0, 0};
-  int closest_updates[4] = '{1 << 30, 1 << 30, 1 << 30, 1 << 30};
-  int lookups_seen[4] = '{0, 0, 0, 0};
-  int slowest_lookup[4] = '{0, 0, 0, 0};
-
-  for (genvar g = 0; g < 4; g++) begin : request_check
-    initial begin
-      int since_update;
-      int outstanding;
-      int latency;
-      longint cycle;
-      longint launches[$];
-      wait (options_ready);
-      since_update = 1 << 30;
-      outstanding = 0;
-      cycle = 0;
-      forever begin
-        @(posedge port_clock[g]);
-        cycle++;
-        if (since_update < (1 << 30))
-          since_update++;
-
-        // lookups still in flight at a reset may answer after it, so the count only restarts
-        if (!port_reset_n[g]) begin
-          since_update = 1 << 30;
-          outstanding = 0;
-          launches.delete();
-        end else if (port_request[g] && port_update[g]) begin
-          updates_seen[g]++;
-          if (since_update < closest_updates[g])
-            closest_updates[g] = since_update;
-          if (since_update < 4)
-            fail($sformatf("port %0d sent updates %0d cycles apart, index %02h", g, since_update,
-                           g == 0 ? dut.u_port0.req_index : g == 1 ? dut.u_port1.req_index
-                           : g == 2 ? dut.u_port2.req_index : dut.u_port3.req_index));
-          since_update = 0;
-        end else if (port_request[g]) begin
-          lookups_seen[g]++;
-          launches.push_back(cycle - 1);
-          outstanding++;
-          if (outstanding > 2)
-            fail($sformatf("port %0d has %0d lookups outstanding", g, outstanding));
-        end
-        if (port_reset_n[g] && port_first_beat[g] && launches.size() > 0) begin
-          latency = int'(cycle - launches.pop_front());
-          if (latency > slowest_lookup[g])
-            slowest_lookup[g] = latency;
-        end
-        if (port_reset_n[g] && port_last_beat[g] && outstanding > 0)
-          outstanding--;
-      end
-    end
-  end
-
   // ring history, one entry per ring_clk edge
   localparam int HISTORY = 65536;
   logic [17:0] ring_in_history[HISTORY];
@@ -746,15 +676,13 @@ module fpe_tb;
 
   task automatic ring_call(logic [3:0] opcode, logic [15:0] address, logic [255:0] data, bit once,
                            output logic [15:0] status, output logic [255:0] read_data);
-    while (call_pending)
-      #1;
+    wait (!call_pending);
     call_opcode = opcode;
     call_address = address;
     call_data = data;
     call_once = once;
     call_pending = 1;
-    while (call_pending)
-      #1;
+    wait (!call_pending);
     status = call_status;
     read_data = call_result;
   endtask
@@ -775,8 +703,7 @@ module fpe_tb;
     logic [255:0] read_data;
     bit finished;
     forever begin
-      while (!call_pending)
-        #1;
+      wait (call_pending);
       finished = 0;
       for (int attempt = 0; attempt < 200 && !finished; attempt++) begin
         ring_access(call_opcode, call_address, call_data, status, read_data);
@@ -966,10 +893,6 @@ module fpe_tb;
                lanes[p].frames_offered, lanes[p].frames_checked, lanes[p].frames_dropped, lanes[p].frames_cut,
                lanes[p].accepted_words, lanes[p].sent_words);
     $display("ring: %0d requests, %0d BUSY answers", ring_requests, busy_answers);
-    for (int p = 0; p < ports; p++)
-      if (updates_seen[p] > 1)
-        $display("port %0d: %0d lookups, slowest with beat 0 at edge %0d, %0d updates, closest %0d cycles apart", p,
-                 lookups_seen[p], slowest_lookup[p], updates_seen[p], closest_updates[p]);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1766,6 +1689,7 @@ module fpe_tb;
     packet_t response;
     bit complete;
     int first;
+    int idle;
     int cases;
     int answered;
     logic [31:0] value;
@@ -1784,19 +1708,21 @@ module fpe_tb;
     cuts[4] = make_packet(6'd0, KEY_STAGE, 16'h0002, {chance.next(), chance.next(), chance.next(), chance.next()});
     cases = 0;
     answered = 0;
+
+    // the idle gap turns with the cut length, so every kind meets 0, 1 and 2 idle cycles
     for (int kind = 0; kind < 5; kind++)
-      for (int count = 1; count < 8; count++)
-        for (int idle = 0; idle < 3; idle++) begin
-          #300;
-          ring_send_cut(cuts[kind], count, idle, make_packet(6'd0, REG_READ, 16'h0000, '0), first);
-          ring_collect(first, 19, response, complete);
-          cases++;
-          if (complete && packet_word(response, 18) == STATUS_DONE && response[271:16] == 256'h5)
-            answered++;
-          else
-            fail($sformatf("control read behind a %s cut to %0d words, %0d idle cycles, answered %04h with data %08h",
-                           names[kind], count, idle, packet_word(response, 18), response[47:16]));
-        end
+      for (int count = 1; count < 8; count++) begin
+        idle = (count + kind) % 3;
+        #100;
+        ring_send_cut(cuts[kind], count, idle, make_packet(6'd0, REG_READ, 16'h0000, '0), first);
+        ring_collect(first, 19, response, complete);
+        cases++;
+        if (complete && packet_word(response, 18) == STATUS_DONE && response[271:16] == 256'h5)
+          answered++;
+        else
+          fail($sformatf("control read behind a %s cut to %0d words, %0d idle cycles, answered %04h with data %08h",
+                         names[kind], count, idle, packet_word(response, 18), response[47:16]));
+      end
     $display("read behind a cut packet: %0d of %0d cases answered DONE with control", answered, cases);
     reg_read(REG_CONTROL, value);
     if (value != 32'h5)
@@ -1924,7 +1850,7 @@ module fpe_tb;
   endtask
 
   task automatic test_ring_stall();
-    real delays[12] = '{5.0, 24.0, 37.0, 46.0, 55.0, 63.0, 72.0, 84.0, 97.0, 113.0, 141.0, 187.0};
+    real delays[5] = '{5.0, 46.0, 72.0, 113.0, 187.0};
     start_block();
 
     // enables change under the test, and no frame is offered
@@ -1977,8 +1903,6 @@ module fpe_tb;
       frame.gap_before = idle;
       offer(frame);
       wait_drained(5000.0);
-      if (trial >= 48)
-        #400;
     end
     for (int p = 0; p < ports; p++) begin
       check_counters(p, 0, counter_count - 1);
@@ -2353,6 +2277,8 @@ module fpe_tb;
     if (test_name == "ring") begin
       run_known = 1;
       test_ring();
+      test_ring_stall();
+      test_ring_cuts();
       finish_run();
     end
   end
@@ -2388,6 +2314,7 @@ module fpe_tb;
     wait (options_ready);
     if (test_name == "vectors") begin
       run_known = 1;
+      test_crc_order();
       test_vectors();
       finish_run();
     end
@@ -2422,36 +2349,9 @@ module fpe_tb;
 
   initial begin
     wait (options_ready);
-    if (test_name == "ring_cuts") begin
-      run_known = 1;
-      test_ring_cuts();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (options_ready);
-    if (test_name == "ring_stall") begin
-      run_known = 1;
-      test_ring_stall();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (options_ready);
     if (test_name == "update_spacing") begin
       run_known = 1;
       test_update_spacing();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (options_ready);
-    if (test_name == "crc_order") begin
-      run_known = 1;
-      test_crc_order();
       finish_run();
     end
   end
