@@ -361,6 +361,26 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - 0 (deck and router)
      - 6,992
      - `top_route_t16`_
+   * - R9
+     - fpe_port
+     - from synthesis on the mended RTL (CRC byte order, update spacing): stopped in the route stage's ECO, round 2, by the end of the session
+     - -0.6 (ECO round 1, extracted)
+     - -0.6
+     - -0.6
+     - 0
+     - not run
+     - not measured
+     - `port_route_r9`_
+   * - X6
+     - fpe_top
+     - tree stage twice on views from a tree on R9's placed partition: SRAM clock pins against the block-wide skew; the first stopped at its hold repair (RSZ-0060), the second after the balance
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - `top_sram_x6`_
 
 .. _port_place_1: port_place_1.rst
 .. _port_place_2: port_place_2.rst
@@ -393,3 +413,5 @@ otherwise. Area is standard-cell area without fill, taps or macros.
 .. _port_route_r6: port_route_r6.rst
 .. _port_route_r8: port_route_r8.rst
 .. _top_route_t16: top_route_t16.rst
+.. _port_route_r9: port_route_r9.rst
+.. _top_sram_x6: top_sram_x6.rst

@@ -17,16 +17,24 @@ The partition `fpe_port` after routing, fill and GDS (run R8, the layout of R6 a
 
 ![fpe_port routed](runs/fpe_port_final.png)
 
-The design is not signed off. The RTL changed once after the freeze: each
-descriptor slot of the XTS engine now holds two tweak bases, so that short
-frames which cross a data unit boundary keep line rate (record B3, `make
-straddle-rate`). The partition on that RTL, run R8 (R6's layout, repeated
-on the mended hold-repair scripts), is routed to GDS and
-passes every check of `signoff run` but the mutant check, which stays open
-on a fault of the check itself (its proofs are cut at 20 s of CPU; see
-Status). The top of record, T16, is built on R8's views and routed to GDS.
-It passes every check of `signoff run` but the same mutant check and the
-levels check, which reads the partition's OPEN verdict.
+The design is not signed off. After the layouts of record (the partition
+R8 and the top T16, on the RTL of commit e486a4b) four RTL faults were
+mended: the CRC field's byte order in `fpe_mac_rx` and `fpe_mac_tx`, the
+spacing of a partition's context updates in `fpe_rx_gearbox`, the width of
+the ring node's packet sequence numbers in `fpe_ring_node`, and the ring
+bridge's hold of a request's write data in `fpe_ring_bridge`. Each has a
+bench test that fails on the RTL before its mend. The `mac_rst_n` pins
+are now bounded in both modes on their way to the gate controller's
+synchronizer, and the trunk report counts the SRAM clock pins in the
+block-wide skew. With them counted, T16's block-wide skew is at least
+108 ps against 100, so the tree stage now holds every SRAM pin near the
+latest register (flow/fpe_top/balance.tcl, trial X6). The partition on
+the mended RTL, run R9, ran from synthesis into its route stage's ECO and
+was stopped there (runs/port_route_r9.rst); the top on it, T17, is not yet
+laid out, so the figures below are R8's and T16's. Both levels passed every check of `signoff run` but the
+mutant check, which stays open on a fault of the check itself (its
+proofs are cut at 20 s of CPU; see Status), and, at the top, the levels
+check, which reads the partition's OPEN verdict.
 
 ## Documents
 
@@ -43,7 +51,7 @@ Figures name the run that made them (runs/index.rst). Slack is at the slow
 corner, hold at the fast corner, both from `signoff run` on the routed
 level unless marked otherwise. R8 is the partition of record (its layout
 and every sign-off figure equal R6's and R7's) and T16 the top of record,
-built on R8's views.
+built on R8's views, both on the RTL before the four mends above.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
@@ -63,8 +71,8 @@ built on R8's views.
 | core_clk inside the partition | 350 ps or less, skew 80 ps or less | 264.8 to 321.7 ps pin to register at SS, skew 56.9 ps (trunk report, partition part) | R8 |
 | mac_clk | 350 ps or less, skew 80 ps or less | 253.3 ps port to register, skew 38.7 ps slow, 33.4 ps fast | T16 |
 | core_clk to partition pin | 250 ps or less | 209.7, 209.3, 207.8 and 209.2 ps: met | T16 |
-| block-wide skew, gated share | 100 ps, 95% | skew 93.6 ps slow, 69.1 ps fast: met; 99.3% behind a regional gate; no hold-repair buffer on a clock net | T16 |
-| SRAM clock ahead of its registers | about 50 ps (R8) | 66.3 to 108.0 ps slow, 46.1 to 61.7 ps fast ahead of the top registers (trunk report); more than the plan's figure at the slow corner, timing into and out of the SRAMs met | T16 |
+| block-wide skew, gated share | 100 ps, 95% | registers alone 93.6 ps slow, 69.1 ps fast; with the SRAM clock pins at least 108 ps slow: missed (signoff/pending); 99.3% behind a regional gate; no hold-repair buffer on a clock net | T16 |
+| SRAM clock ahead of its registers | about 50 ps, inside the skew (R8) | 66.3 to 108.0 ps slow, 46.1 to 61.7 ps fast ahead of the mean arrival at the top registers (trunk report); timing into and out of the SRAMs met | T16 |
 | gate enables | setup and hold met, no exception | met: partition gates +15.2 ps, regional gates +339.0 ps, the top's 282 leaf gates +11.4 ps setup at the slow corner | T16 |
 | routing layers | M1-M6 partition, M1-M7 top | no signal above M6 or M7 | R8, T16 |
 | static IR drop | 0.5% partition, 1.5% top | partition 0.458% (VDD), 0.404% (VSS); top 0.784% (VDD), 0.855% (VSS) | R8, T16 |
@@ -272,7 +280,7 @@ whatever the patience (tried again with `--only mutants` on T10 and three times 
 design, and once on T13's with signoff 1.6d, 518 s: the same 24 of 30, no mutant proved equivalent;
 on T14 in `make signoff`, 777 s, and alone with `-j 4`, 806 s, the same). The bench may not reach inside the design, so no
 bench test can see them. `make gate-mutants` stands in for that proof: it
-runs the bench's eleven runs on the RTL with the three mutants and a control
+runs the bench's runs on the RTL with the three mutants and a control
 mutant side by side under one wrapper and compares every output at both
 core_clk edges. No output of the three differed in 1,219,838 compares
 while their gated clocks ran about 610,000 edges against the RTL's 387,000,
@@ -300,6 +308,32 @@ read 13.09 Gb/s from either start against 13.60 offered; the throughput
 target's workload reads 13.604 Gb/s.
 
 Every open item stands in signoff/pending with its figure.
+
+## Known weaknesses
+
+- The top's registers alone spread over 93.6 ps at the slow corner (T16)
+  and 97 ps on trial X6's route, so the SRAM clock pins have almost no
+  room inside the 100 ps block-wide skew and lose most of their lead, which
+  the hold repair then makes up on their inputs.
+- `cfg_enable` is `control & ctx_ready`, so it also rises when a port's
+  context memory clear ends, without a ring write, and two ring writes of
+  `control` 190 ns apart can reach the core side 189 cycles apart. The
+  interface therefore gives no minimum time for which `cfg_enable` holds a
+  value.
+- The partition's hold margin is thinnest on `cfg_enable` into
+  `enable_core` (+1.5 ps at the fast corner in R8); widening it needs the
+  partition's ungated subtree balanced at its clock tree.
+- A partition's timing view holds one arc per output for both limits, so
+  the top repairs hold with the partitions derated early to 0.89.
+- Bench: the update-spacing run reaches the fourth cycle of key-store
+  contention only through a ring request whose timing was found by trial;
+  a change of ring or key-store latency can move it without notice (the
+  assertion in `fpe_ctx_pipe` still checks every pair of updates that the
+  bench makes). On the mended RTL every stalled write of the ring run
+  ends with the new value, so the other outcome that the interface
+  allows is never reached. The bench's ring checker wants word 0 of a
+  packet cut after 12 words or fewer forwarded unchanged, which is
+  stricter than the interface.
 
 ## Tools
 
