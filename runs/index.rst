@@ -371,6 +371,16 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - not run
      - not measured
      - `port_route_r9`_
+   * - R10
+     - fpe_port
+     - R9 again, alone: the same figures to the ECO's second round, whose setup repair removed two hold buffers (hold -20.7 ps); stopped in round 3 by the end of the session
+     - +4.0 (ECO round 2, extracted)
+     - 0.0
+     - -20.7
+     - 0
+     - not run
+     - not measured
+     - `port_route_r10`_
    * - X6
      - fpe_top
      - tree stage twice on views from a tree on R9's placed partition: SRAM clock pins against the block-wide skew; the first stopped at its hold repair (RSZ-0060), the second after the balance
@@ -415,3 +425,4 @@ otherwise. Area is standard-cell area without fill, taps or macros.
 .. _top_route_t16: top_route_t16.rst
 .. _port_route_r9: port_route_r9.rst
 .. _top_sram_x6: top_sram_x6.rst
+.. _port_route_r10: port_route_r10.rst

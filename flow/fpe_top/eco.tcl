@@ -166,7 +166,8 @@ proc eco_round { round } {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) -verbose
 
   # 3. setup
-  repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
+  # no buffer removal, which takes hold buffers out of short paths (run R10)
+  repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 
   # 4. hold, as in the route stage's ECO, off the clock tree and against the
   # partitions' earliest outputs (flow/fpe_top/hold_guard.tcl)

@@ -69,7 +69,11 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  # No buffer removal: in run R10 the setup repair of round 2 took two hold
+  # buffers out of the path from cfg_enable into enable_core, which had
+  # +6.4 ps of setup, to reach the 10 ps margin, and left its hold at
+  # -20.7 ps, which a third round then had to mend.
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 
   # endpoints that repair_timing leaves (RSZ-0064)
