@@ -729,7 +729,8 @@ boundary.
    * - ``cfg_enable``
      - in
      - 1
-     - port enable, with the context memory cleared
+     - port enable, with the context memory cleared; may change in any core
+       cycle
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1

@@ -306,7 +306,9 @@ the register nearest its group's centroid.
 
 The gate conditions are in *Interface of suwon-fpe*, section Port enable,
 and follow these rules. A partition's gate is open while its port is
-enabled and its context memory cleared, or while it still holds a word.
+enabled and its context memory cleared, for 4 cycles after that ends so
+that its idle flag answers the last enable it took, or while it still
+holds a word or its MAC side can still take one.
 A context region is open while its partition's gate is open, while its
 memory is being cleared, or while a ring request to it is pending. The
 key store is open while any partition's gate is open or a ring request to

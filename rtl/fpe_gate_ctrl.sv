@@ -73,6 +73,29 @@ module fpe_gate_ctrl (
       mac_reset_active[i] = !mac_running[i] | (mac_hold[i] != 3'd0);
   end
 
+  // A port's gate stays open for four cycles after its enable falls: the
+  // partition registers cfg_enable, and its idle flag falls two edges after
+  // that and is registered here, so the flag shows the partition's answer
+  // before the gate can close.
+  logic [2:0] enable_hold [4];
+  logic [3:0] enable_held;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (!rst_n)
+        enable_hold[i] <= 3'd0;
+      else if (control[i] & ctx_ready[i])
+        enable_hold[i] <= 3'd4;
+      else if (enable_hold[i] != 3'd0)
+        enable_hold[i] <= enable_hold[i] - 3'd1;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      enable_held[i] = enable_hold[i] != 3'd0;
+  end
+
   // gate enables, open after reset
   logic [3:0] port_next;
   logic [3:0] ctx_next;
@@ -80,7 +103,7 @@ module fpe_gate_ctrl (
   logic       counters_next;
   logic [3:0] counters_tail;
 
-  assign port_next     = (control & ctx_ready) | ~idle | mac_reset_active;
+  assign port_next     = (control & ctx_ready) | enable_held | ~idle | mac_reset_active;
   assign ctx_next      = port_next | port_open | ~ctx_ready | ctx_pending | ctx_busy;
   assign keys_next     = (|ctx_next) | keys_pending | keys_busy;
   assign counters_next = (|port_next) | (|port_open) | (counters_tail != 4'd0) | counters_pending;

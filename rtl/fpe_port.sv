@@ -79,6 +79,12 @@ module fpe_port (
   );
 
   // port enable and receive status across the clocks
+  // enable_core changes only once the MAC side has answered its last value:
+  // it rises only with the receive side stopped, and falls only once that
+  // side has started. The MAC side always starts when it sees the enable, so
+  // a stopped status read after enable_core falls is the answer to that fall,
+  // whatever the timing of cfg_enable and of mac_clk.
+  logic enable_request;
   logic enable_core;
   logic enable_mac;
   logic rx_stopped;
@@ -86,9 +92,14 @@ module fpe_port (
 
   always_ff @(posedge core_clk) begin
     if (!core_side_rst_n) begin
+      enable_request <= 1'b0;
       enable_core <= 1'b0;
     end else begin
-      enable_core <= cfg_enable;
+      enable_request <= cfg_enable;
+      if (enable_request && rx_stopped_core)
+        enable_core <= 1'b1;
+      else if (!enable_request && !rx_stopped_core)
+        enable_core <= 1'b0;
     end
   end
 
@@ -381,11 +392,12 @@ module fpe_port (
     .mac_tx_half      (mac_tx_half)
   );
 
-  // idle when nothing is held and the receive side has stopped
+  // idle when the port is disabled, nothing is held and the receive side has
+  // stopped after the last enable
   logic idle_now;
   logic idle_before;
 
-  assign idle_now = rx_stopped_core && !rx_read_valid && parser_idle && rx_gearbox_idle && tx_gearbox_idle && tx_write_free == 5'd16;
+  assign idle_now = !enable_request && !enable_core && rx_stopped_core && !rx_read_valid && parser_idle && rx_gearbox_idle && tx_gearbox_idle && tx_write_free == 5'd16;
 
   // a word can sit in the receive fifo for one cycle before its read register shows it
   always_ff @(posedge core_clk) begin

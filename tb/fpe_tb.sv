@@ -1429,21 +1429,15 @@ module fpe_tb;
     end
   endtask
 
-  task automatic core_reset(real length, bit busy_probe);
-    logic [15:0] status;
-    logic [255:0] read_data;
+  function automatic void assert_core_reset();
     core_rst_n = 0;
     for (int p = 0; p < ports; p++) begin
       lanes[p].cuts++;
       rx_frame_open[p] = 0;
     end
-    if (busy_probe) begin
-      ring_once(REG_READ, 16'h0000, '0, status, read_data);
-      if (status != STATUS_BUSY)
-        fail($sformatf("register read during core reset answered %04h, expected BUSY", status));
-    end else begin
-      #(length);
-    end
+  endfunction
+
+  function automatic void release_core_reset();
     core_rst_n = 1;
     for (int p = 0; p < ports; p++) begin
       lanes[p].epoch++;
@@ -1452,6 +1446,20 @@ module fpe_tb;
       rx_frame_open[p] = 0;
     end
     model.clear_core();
+  endfunction
+
+  task automatic core_reset(real length, bit busy_probe);
+    logic [15:0] status;
+    logic [255:0] read_data;
+    assert_core_reset();
+    if (busy_probe) begin
+      ring_once(REG_READ, 16'h0000, '0, status, read_data);
+      if (status != STATUS_BUSY)
+        fail($sformatf("register read during core reset answered %04h, expected BUSY", status));
+    end else begin
+      #(length);
+    end
+    release_core_reset();
 
     // firmware at once: the first accesses may be BUSY
     allow_busy = 1;
@@ -1600,6 +1608,111 @@ module fpe_tb;
         check_context(p, exchanges[p][k].index);
     end
     check_context(0, cleared_staging.index);
+  endtask
+
+  // port enable written during the context clear and cleared again around the end of the clear
+  int pulse_rounds = 0;
+  int pulse_failures = 0;
+  int pulse_taken_rounds = 0;
+
+  function automatic int frames_in_flight(int port);
+    int count;
+    count = lanes[port].open_frame != null && lanes[port].open_frame.epoch == lanes[port].epoch;
+    foreach (lanes[port].expected[k])
+      if (lanes[port].expected[k].epoch == lanes[port].epoch)
+        count++;
+    return count;
+  endfunction
+
+  task automatic enable_pulse_round(int port, int step);
+    packet_t response;
+    bit complete;
+    int enable_first;
+    int disable_first;
+    int errors_before;
+    int offered_before;
+    fpe_frame carried;
+    int remaining;
+    bit idle_seen;
+    bit partial;
+    logic [31:0] value;
+    logic [15:0] enable_status;
+    logic [15:0] disable_status;
+    realtime deadline;
+    string what;
+    errors_before = errors;
+
+    // back-to-back frames waiting at the MAC, more words than the receive fifo holds
+    while (lanes[port].pending.size() < 4)
+      offer(next_frame(port, exchanges[port][0], 16 * (1 + (step + lanes[port].pending.size()) % 4)));
+
+    // the reset moves one core cycle a step against the fixed ring timing. the enable write executes 79 down to 57 ns
+    // after the release and the disable 200 ns after it, from 20 core cycles after the clear end to 2 before it.
+    @(posedge ring_clk);
+    #0.5;
+    fork
+      begin
+        #(5.0 + step);
+        assert_core_reset();
+        #200;
+        release_core_reset();
+        offered_before = lanes[port].frames_offered;
+        carried = lanes[port].position > 0 ? lanes[port].current : null;
+        port_enabled[port] = 1;
+      end
+      begin
+        repeat (7)
+          @(posedge ring_clk);
+        ring_send(make_packet(6'd0, REG_WRITE, {8'h00, REG_CONTROL}, 256'(4'h1 << port)), 19, enable_first);
+        ring_send(make_packet(6'd0, REG_WRITE, {8'h00, REG_CONTROL}, 256'h0), 19, disable_first);
+      end
+    join
+    ring_collect(enable_first, 19, response, complete);
+    enable_status = complete ? packet_word(response, 18) : 16'h0000;
+    ring_collect(disable_first, 19, response, complete);
+    disable_status = complete ? packet_word(response, 18) : 16'h0000;
+    port_enabled[port] = 0;
+    pulse_rounds++;
+    what = $sformatf("port %0d step %0d", port, step);
+    if (enable_status != STATUS_DONE || disable_status != STATUS_DONE)
+      fail($sformatf("%s: enable write answered %04h, disable write %04h, expected DONE for both", what, enable_status,
+                     disable_status));
+
+    // status shows the port idle only once every frame that it took has left whole
+    deadline = $realtime + 2000.0;
+    idle_seen = 0;
+    while (!idle_seen && $realtime < deadline && errors == errors_before) begin
+      reg_read(REG_STATUS, value);
+      remaining = frames_in_flight(port);
+      partial = lanes[port].current != null && lanes[port].current != carried && lanes[port].position > 0;
+      if (value[port] && (remaining > 0 || partial))
+        fail($sformatf("%s: status %08h reads the port idle while %0d frames that it took have not left%s", what, value,
+                       remaining, partial ? ", one of them taken in part" : ""));
+      idle_seen = value[port];
+    end
+    if (errors == errors_before && !idle_seen)
+      fail($sformatf("%s: %0d frames taken, %0d not left and status %08h not idle 2 us after the disable", what,
+                     lanes[port].frames_offered - offered_before, frames_in_flight(port), value));
+    if (lanes[port].frames_offered != offered_before)
+      pulse_taken_rounds++;
+    if (errors != errors_before)
+      pulse_failures++;
+  endtask
+
+  task automatic test_enable_pulse();
+    int port;
+    for (int k = 0; k < 2; k++) begin
+      port = (seed - 1 + 2 * k) % 4;
+      for (int step = 0; step < 23; step++)
+        enable_pulse_round(port, step);
+    end
+    $display("enable pulse after core reset: %0d rounds, %0d took a frame, %0d failed", pulse_rounds,
+             pulse_taken_rounds, pulse_failures);
+
+    // the sweep must reach both sides of the clear end, or it tested nothing
+    if (pulse_taken_rounds == 0 || pulse_taken_rounds == pulse_rounds)
+      fail($sformatf("%0d of %0d enable pulses took a frame: the disable never met the end of the clear from both sides",
+                     pulse_taken_rounds, pulse_rounds));
   endtask
 
   // memory address lines, the context clear after core reset, and keys kept through it
@@ -2297,6 +2410,7 @@ module fpe_tb;
     if (test_name == "resets") begin
       run_known = 1;
       test_resets();
+      test_enable_pulse();
       finish_run();
     end
   end

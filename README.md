@@ -315,11 +315,6 @@ Every open item stands in signoff/pending with its figure.
   and 97 ps on trial X6's route, so the SRAM clock pins have almost no
   room inside the 100 ps block-wide skew and lose most of their lead, which
   the hold repair then makes up on their inputs.
-- `cfg_enable` is `control & ctx_ready`, so it also rises when a port's
-  context memory clear ends, without a ring write, and two ring writes of
-  `control` 190 ns apart can reach the core side 189 cycles apart. The
-  interface therefore gives no minimum time for which `cfg_enable` holds a
-  value.
 - The partition's hold margin is thinnest on `cfg_enable` into
   `enable_core` (+1.5 ps at the fast corner in R8); widening it needs the
   partition's ungated subtree balanced at its clock tree.
