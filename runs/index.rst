@@ -391,6 +391,16 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - not run
      - not measured
      - `top_sram_x6`_
+   * - X7
+     - fpe_top
+     - tree stage on views from R11's tree stage: registers 465.9 to 585.1 ps on the trial route; its hold repair stopped (RSZ-0060, -254.6 ps, views without the partition's insertion delay)
+     - not run
+     - not run
+     - -254.6 (repair stopped)
+     - not run
+     - not run
+     - not measured
+     - `top_tree_x7`_
 
 .. _port_place_1: port_place_1.rst
 .. _port_place_2: port_place_2.rst
@@ -426,3 +436,4 @@ otherwise. Area is standard-cell area without fill, taps or macros.
 .. _port_route_r9: port_route_r9.rst
 .. _top_sram_x6: top_sram_x6.rst
 .. _port_route_r10: port_route_r10.rst
+.. _top_tree_x7: top_tree_x7.rst
