@@ -104,6 +104,46 @@ for { set round 0 } { $round < 12 } { incr round } {
   }
 }
 
+# hold by the capturing register's threshold voltage
+# A faster register has a shorter hold time and a shorter setup time, so
+# where a path's cells are all of the slowest threshold already and setup
+# has no room for a buffer, the register itself is swapped. In R11 the
+# route stage's ECO left cfg_enable into enable_request at -0.5 ps hold and
+# +14.4 ps setup, on RVT cells at their smallest size; its LVT scan register
+# at SLVT read +0.7 ps hold and +18.4 ps setup. Since the register also
+# launches paths, a swap is kept only where the endpoint's hold rises, the
+# design's worst hold does not fall, and the design's worst setup stays at
+# the setup target or at its figure before, whichever is lower.
+set held 0
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [[$path_end vertex] pin]
+  set endpoint [get_full_name $pin]
+  set inst [$pin instance]
+  set master [get_property $inst ref_name]
+  if { ![regexp {^(DFF|SDF)} $master] } {
+    continue
+  }
+  set candidate [faster_master $master]
+  if { $candidate eq "" } {
+    continue
+  }
+  set hold [worst_slack -min]
+  set setup [worst_slack -max]
+  set before [get_property [get_pins $endpoint] slack_min]
+  replace_cell $inst $candidate
+  if { [get_property [get_pins $endpoint] slack_min] > $before + 0.05
+       && [worst_slack -min] >= $hold
+       && [worst_slack -max] >= min($setup, $setup_target) } {
+    incr held
+    puts [format "swap: %s to %s, %s hold %.1f to %.1f ps" [get_full_name $inst] $candidate \
+      $endpoint $before [get_property [get_pins $endpoint] slack_min]]
+  } else {
+    replace_cell $inst $master
+  }
+}
+puts "swap: $held registers to a faster threshold for hold"
+
 puts [format "swap after: setup %.1f ps, tns %.1f ps, hold %.1f ps, %d cells swapped" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] $swapped]
 orfs_write_db $::env(RESULTS_DIR)/$::env(SWAP_OUT)
