@@ -401,6 +401,16 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - not run
      - not measured
      - `top_tree_x7`_
+   * - R11
+     - fpe_port
+     - from synthesis on the RTL with every mend (commit 1595738), at 12 threads; the route stage's ECO left cfg_enable into enable_request at -0.5 ps hold, which the swap step closed with the register at SLVT (commit effff70); sign-off OPEN, mutants only (tool row); the partition of record
+     - +10.2 (sign-off)
+     - 0
+     - +1.2 FF, +25.1 SS
+     - 0
+     - 0 (deck and router)
+     - 9,568
+     - `port_route_r11`_
 
 .. _port_place_1: port_place_1.rst
 .. _port_place_2: port_place_2.rst
@@ -437,3 +447,4 @@ otherwise. Area is standard-cell area without fill, taps or macros.
 .. _top_sram_x6: top_sram_x6.rst
 .. _port_route_r10: port_route_r10.rst
 .. _top_tree_x7: top_tree_x7.rst
+.. _port_route_r11: port_route_r11.rst

@@ -1,18 +1,18 @@
 name,figure,value
 fpe_port,bench_port_gbps,13.604
-fpe_port,cell_area_um2,9590.02
-fpe_port,core_area_um2,15746.4
-fpe_port,die_area_um2,16345.9
-fpe_port,excepted_endpoints,23354
+fpe_port,cell_area_um2,9568.2
+fpe_port,core_area_um2,15714
+fpe_port,die_area_um2,16312.9
+fpe_port,excepted_endpoints,23360
 fpe_port,exceptions,16
-fpe_port,hold_slack_ns,0.001477
+fpe_port,hold_slack_ns,0.001192
 fpe_port,max_delays_ns,6
 fpe_port,period_ns,1
-fpe_port,power_mw,18.5321
-fpe_port,setup_slack_ns,0.011101
-fpe_port,synth_cells,51324
-fpe_port,timed_endpoints,44774
-fpe_port,wire_length_um,330500
+fpe_port,power_mw,18.3077
+fpe_port,setup_slack_ns,0.010248
+fpe_port,synth_cells,51370
+fpe_port,timed_endpoints,44786
+fpe_port,wire_length_um,328047
 fpe_top,bench_port_gbps,13.604
 fpe_top,cell_area_um2,6992.47
 fpe_top,core_area_um2,107138
