@@ -101,16 +101,10 @@ reason = "ring bridge handshake toggles"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bridge.request_opcode", "u_bridge.request_address"]
-reason = "request held on ring_clk until the core side has seen its toggle"
+from = ["u_bridge.request_opcode", "u_bridge.request_address", "u_bridge.request_data"]
+reason = "request, with its write data, held on ring_clk until the core side has seen its toggle"
 
-# The flat netlist names the bridge's data register after the top's net (bridge_data), and the ring
-# node's write data register node_data.
-[[crossing]]
-scheme = "qualified"
-from = ["node_data"]
-reason = "the ring node's write data, held on ring_clk from the request toggle until the next write packet shifts in, two ring_clk cycles later at the earliest; the bridge loads it in the first core_clk cycle that its synchronizer shows the toggle"
-
+# The flat netlist names the bridge's data register after the top's net (bridge_data).
 [[crossing]]
 scheme = "qualified"
 from = ["bridge_data", "bridge_ok"]

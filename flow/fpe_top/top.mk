@@ -101,7 +101,7 @@ TOP_CTS_HASH := $(call content_hash,$(TOP_PLACE_HASH),$(TOP_CTS_INPUTS))
 TOP_GRT_HASH := $(call content_hash,$(TOP_CTS_HASH),flow/fpe_top/pre_global_route.tcl flow/fpe_top/grt_settings.tcl flow/scripts/hold_fix.tcl \
   flow/scripts/data_path.tcl flow/fpe_top/hold_guard.tcl)
 TOP_ROUTE_HASH := $(call content_hash,$(TOP_GRT_HASH),flow/fpe_top/post_detail_route.tcl flow/fpe_top/eco.tcl)
-TOP_SWAP_HASH := $(call content_hash,$(TOP_ROUTE_HASH),flow/scripts/swap_eco.tcl flow/scripts/data_path.tcl)
+TOP_SWAP_HASH := $(call content_hash,$(TOP_ROUTE_HASH),flow/scripts/swap_eco.tcl flow/scripts/data_path.tcl flow/fpe_top/skew_swap.tcl)
 TOP_FINAL_HASH := $(call content_hash,$(TOP_SWAP_HASH),flow/fpe_top/pre_final_report.tcl)
 .PHONY: top-cts top-grt top-route top-swap top-final
 top-cts: $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
@@ -129,8 +129,9 @@ $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH): | $(TOP_STAMPS)/grt-$(TOP_GRT_HASH)
 	grep -q '^eco done' $(TOP_WORK)/logs/asap7/fpe_top/base/5_2_route.log
 	touch $@
 
-# slew and setup by threshold-voltage swaps on the routed database, with no
-# wire changed (flow/scripts/swap_eco.tcl); the route stage's database is
+# slew, setup and the block-wide clock skew by threshold-voltage swaps on the
+# routed database, with no wire changed (flow/scripts/swap_eco.tcl,
+# flow/fpe_top/skew_swap.tcl); the route stage's database is
 # kept as 5_route_unswapped.odb
 $(TOP_STAMPS)/swap-$(TOP_SWAP_HASH): | $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
 	rm -f $(TOP_STAMPS)/swap-* $(TOP_STAMPS)/final-*

@@ -1,4 +1,4 @@
-# slew and setup ECO on the routed database by threshold-voltage swaps
+# slew, setup and clock skew ECO on the routed database by threshold-voltage swaps
 # A cell of another threshold voltage has the same footprint and pins, so a
 # swap changes no placement or wire, and the wires keep the parasitics of
 # the route stage's last extraction (5_2_route_eco.spef). Extracting here
@@ -21,6 +21,16 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 set_propagated_clock [all_clocks]
+# The port budgets count from the mean clock arrival at the registers, which
+# the SDC finds when it is read (flow/fpe_top/config.mk, TOP_SDC); the
+# written SDC keeps the reference registers of the tree stage. Sign-off
+# reads the SDC on the routed wires: in run T17 it found the ring_clk scan
+# input scan_in[24] 3.4 ps short of hold where the route stage's ECO had
+# read +10.0 ps. The SDC is read again here, and the parasitics after it.
+read_sdc $::env(TOP_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 
 # Setup is repaired to 5 ps in the flow's extraction, which read R5's
 # thinnest path 1.4 ps worse than sign-off. Hold stays at the route stage's
@@ -199,6 +209,9 @@ for { set round 0 } { $round < 12 } { incr round } {
     break
   }
 }
+
+# 3. the block-wide core_clk skew, by clock cells (flow/fpe_top/skew_swap.tcl)
+source $::env(PROJECT_DIR)/flow/fpe_top/skew_swap.tcl
 
 figures after
 puts "swap: $swapped cells swapped"
