@@ -385,8 +385,21 @@ on the SRAM's inputs. The lead grows on routed wires, since the
 registers' leaf nets slow down more than the SRAM's short branch. So on
 the tree stage's trial route, an SRAM pin that would stand more than 85 ps
 ahead of the latest register of the block gets further delay buffers ahead
-of its own buffer, which keeps every SRAM pin inside the block-wide skew,
-and the hold repair covers the inputs that lose their lead.
+of its own buffer, and the hold repair covers the inputs that lose their
+lead.
+
+The trial route does not see every change that the routed wires bring:
+in run T17 the key store's ``stage_tweak`` groups came about 28 ps later
+routed than on it, and the SRAM pins stood up to 115 ps ahead of the
+latest register. After the route stage, the swap stage therefore reads
+the arrivals on the extracted wires and swaps clock cells below the
+regional gates (the trunk and its gates keep SLVT) to another threshold,
+without changing a wire: slower where the block's earliest sink stands
+(mostly the chain and SRAM delay buffers), faster where the latest does,
+until every register and SRAM clock pin lies within 92 ps at the slow
+corner; the same step keeps the core chains' first and last flops within
+33 ps of their mean arrival and lifts a hold endpoint under 2 ps by a
+faster capture clock (T17: 115.2 ps to 91.9 ps, 20 cells).
 
 ``core_clk``, ``ring_clk``, the ring, ``core_rst_n``, ``ring_rst_n`` and
 the scan pins are on the north edge. Partitions route on M1 to M6 and the

@@ -411,6 +411,26 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - 0 (deck and router)
      - 9,568
      - `port_route_r11`_
+   * - X8
+     - fpe_top
+     - tree stage and global route from T17's placement with a changed balance (leaf groups, a second pass on the incremental trial route; not kept): the trial route read 93.7 ps over every sink, the global route's own route the key store's branch up to 553.5 ps as in T17
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - `top_tree_x8`_
+   * - T17
+     - fpe_top
+     - from synthesis on R11's views at 10 threads; first sign-off FAIL (crossings list, hold -3.4 ps on scan_in[24], port skew 51.8 ps) and block-wide skew 115.2 ps; the swap stage again with the SDC read on the routed wires and clock-cell threshold swaps: sign-off OPEN (mutants tool row, levels), block-wide skew 91.9 ps slow; the top of record
+     - +3.8 (sign-off)
+     - 0
+     - +4.0 FF, +36.8 SS
+     - 0
+     - 0 (deck and router)
+     - 7,223
+     - `top_route_t17`_
 
 .. _port_place_1: port_place_1.rst
 .. _port_place_2: port_place_2.rst
@@ -448,3 +468,5 @@ otherwise. Area is standard-cell area without fill, taps or macros.
 .. _port_route_r10: port_route_r10.rst
 .. _top_tree_x7: top_tree_x7.rst
 .. _port_route_r11: port_route_r11.rst
+.. _top_tree_x8: top_tree_x8.rst
+.. _top_route_t17: top_route_t17.rst

@@ -14,16 +14,16 @@ fpe_port,synth_cells,51370
 fpe_port,timed_endpoints,44786
 fpe_port,wire_length_um,328047
 fpe_top,bench_port_gbps,13.604
-fpe_top,cell_area_um2,6992.47
+fpe_top,cell_area_um2,7222.52
 fpe_top,core_area_um2,107138
 fpe_top,die_area_um2,108562
-fpe_top,excepted_endpoints,20620
+fpe_top,excepted_endpoints,21256
 fpe_top,exceptions,18
-fpe_top,hold_slack_ns,0.008964
+fpe_top,hold_slack_ns,0.004026
 fpe_top,max_delays_ns,11
 fpe_top,period_ns,1
-fpe_top,power_mw,135.341
-fpe_top,setup_slack_ns,0.007647
-fpe_top,synth_cells,35611
-fpe_top,timed_endpoints,43937
-fpe_top,wire_length_um,676978
+fpe_top,power_mw,134.52
+fpe_top,setup_slack_ns,0.003828
+fpe_top,synth_cells,36415
+fpe_top,timed_endpoints,45095
+fpe_top,wire_length_um,698592

@@ -13,28 +13,28 @@ gates and seven SRAM macros along the north edge.
 
 ![fpe_top routed](runs/fpe_top_final.png)
 
-The partition `fpe_port` after routing, fill and GDS (run R8, the layout of R6 and R7):
+The partition `fpe_port` after routing, fill and GDS (run R11):
 
 ![fpe_port routed](runs/fpe_port_final.png)
 
-The design is not signed off. After the layouts of record (the partition
-R8 and the top T16, on the RTL of commit e486a4b) four RTL faults were
-mended: the CRC field's byte order in `fpe_mac_rx` and `fpe_mac_tx`, the
-spacing of a partition's context updates in `fpe_rx_gearbox`, the width of
-the ring node's packet sequence numbers in `fpe_ring_node`, and the ring
-bridge's hold of a request's write data in `fpe_ring_bridge`. Each has a
-bench test that fails on the RTL before its mend. The `mac_rst_n` pins
-are now bounded in both modes on their way to the gate controller's
-synchronizer, and the trunk report counts the SRAM clock pins in the
-block-wide skew. With them counted, T16's block-wide skew is at least
-108 ps against 100, so the tree stage now holds every SRAM pin near the
-latest register (flow/fpe_top/balance.tcl, trial X6). The partition on
-the mended RTL, run R9, ran from synthesis into its route stage's ECO and
-was stopped there (runs/port_route_r9.rst); the top on it, T17, is not yet
-laid out, so the figures below are R8's and T16's. Both levels passed every check of `signoff run` but the
-mutant check, which stays open on a fault of the check itself (its
-proofs are cut at 20 s of CPU; see Status), and, at the top, the levels
-check, which reads the partition's OPEN verdict.
+The design is not signed off: both levels pass every check of `signoff
+run` but the mutant check, which stays open on a fault of the check
+itself (its proofs are cut at 20 s of CPU; see Status), and, at the top,
+the levels check, which reads the partition's OPEN verdict. The layouts
+of record are the partition R11 (runs/port_route_r11.rst) and the top T17
+(runs/top_route_t17.rst), on the RTL of commit 1595738, which holds every
+mend since the layouts R8 and T16: the CRC field's byte order in
+`fpe_mac_rx` and `fpe_mac_tx`, the spacing of a partition's context
+updates in `fpe_rx_gearbox`, the width of the ring node's packet sequence
+numbers in `fpe_ring_node`, the ring bridge's hold of a request's write
+data in `fpe_ring_bridge`, and the port enable handshake in `fpe_port`
+and `fpe_gate_ctrl` (a disable in the first cycles after a context clear
+no longer strands the port's frames). Each has a bench test that fails on
+the RTL before its mend. The `mac_rst_n` pins are bounded in both modes
+on their way to the gate controller's synchronizer, and the trunk report
+counts the SRAM clock pins in the block-wide skew, which T17 meets (91.9
+ps slow, 86.9 ps fast) after the top's swap stage balanced its clock
+cells on the routed wires (flow/fpe_top/skew_swap.tcl).
 
 ## Documents
 
@@ -49,40 +49,69 @@ check, which reads the partition's OPEN verdict.
 
 Figures name the run that made them (runs/index.rst). Slack is at the slow
 corner, hold at the fast corner, both from `signoff run` on the routed
-level unless marked otherwise. R8 is the partition of record (its layout
-and every sign-off figure equal R6's and R7's) and T16 the top of record,
-built on R8's views, both on the RTL before the four mends above.
+level unless marked otherwise. R11 is the partition of record and T17
+the top of record, built on R11's views, both on the RTL of commit
+1595738.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| core clock, partition | 1.000 GHz | setup met at every corner (SS +11.1 ps, TT +60.3 ps, FF +84.7 ps, on cfg_enable to enable_core) | R8 |
-| core clock, top | 1.000 GHz | setup met at every corner (SS +7.6 ps, TT +234.4 ps, FF +350.1 ps); flat timing +7.6 ps | T16 |
-| mac_clk | 212.5 MHz +100 ppm | met at both levels | R8, T16 |
-| ring_clk | 100 MHz | met, the inputs' hold counted from 230 ps ahead of the mean ring_clk arrival (design review S2) | T16 |
-| hold | no violation | partition: met (FF +1.5 ps, SS +32.6 ps, TT +12.2 ps); top: met at every corner and mode (FF +9.0 ps, SS +32.0 ps, TT +16.9 ps); flat: func fast +9.0 ps, func slow +21.6 ps, shift +10.5 ps fast | R8, T16 |
-| throughput per port | 13.598 Gb/s or more | 13.604 Gb/s (lowest port); 48-byte frames across a data unit boundary accepted as offered (10.469 of 10.464 Gb/s with a three-word gap) | B3, R8 |
+| core clock, partition | 1.000 GHz | setup met at every corner (SS +10.2 ps, TT +62.6 ps, FF +86.5 ps) | R11 |
+| core clock, top | 1.000 GHz | setup met at every corner (SS +3.8 ps, TT +239.6 ps, FF +361.3 ps); flat timing +3.8 ps | T17 |
+| mac_clk | 212.5 MHz +100 ppm | met at both levels | R11, T17 |
+| ring_clk | 100 MHz | met, the inputs' hold counted from 230 ps ahead of the mean ring_clk arrival (design review S2) | T17 |
+| hold | no violation | partition: met (FF +1.2 ps, SS +25.1 ps, TT +9.7 ps); top: met at every corner and mode (FF +4.0 ps, SS +36.8 ps, TT +17.8 ps); flat: func fast +4.0 ps, func slow +23.7 ps, shift +12.9 ps fast | R11, T17 |
+| throughput per port | 13.598 Gb/s or more | 13.604 Gb/s (lowest port); 48-byte frames across a data unit boundary accepted as offered (10.469 of 10.464 Gb/s with a three-word gap) | B3, R11 |
 | lookup, request to last beat | 10 core cycles or less | 8 cycles, assertion in `fpe_ctx_pipe` | B1 |
-| partition cells (estimate) | about 27,000 | 47,282 logic cells at synthesis (S = 2); 57,924 placed | R8 |
-| top's own cells (estimate) | about 15,000 | 35,611 cells at synthesis (sign-off's count), 44,378 logic cells final | T16 |
-| utilization | 52% at floorplan | partition 52.0%, top 51.7% at floorplan; partition 60.9%, top 54.7% final | R8, T16 |
-| die | about 1.2 times as wide as tall | 360.288 x 301.320 um (1.20), 108,562 um2 (goal at most 108,600) | T16 |
-| channels between partitions | 12 um or less | 7.99 um | T16 |
-| SLVT share | 35% or less | partition 4.6%, top 4.3% | R8, T16 |
-| core_clk inside the partition | 350 ps or less, skew 80 ps or less | 264.8 to 321.7 ps pin to register at SS, skew 56.9 ps (trunk report, partition part) | R8 |
-| mac_clk | 350 ps or less, skew 80 ps or less | 253.3 ps port to register, skew 38.7 ps slow, 33.4 ps fast | T16 |
-| core_clk to partition pin | 250 ps or less | 209.7, 209.3, 207.8 and 209.2 ps: met | T16 |
-| block-wide skew, gated share | 100 ps, 95% | registers alone 93.6 ps slow, 69.1 ps fast; with the SRAM clock pins at least 108 ps slow: missed (signoff/pending); 99.3% behind a regional gate; no hold-repair buffer on a clock net | T16 |
-| SRAM clock ahead of its registers | about 50 ps, inside the skew (R8) | 66.3 to 108.0 ps slow, 46.1 to 61.7 ps fast ahead of the mean arrival at the top registers (trunk report); timing into and out of the SRAMs met | T16 |
-| gate enables | setup and hold met, no exception | met: partition gates +15.2 ps, regional gates +339.0 ps, the top's 282 leaf gates +11.4 ps setup at the slow corner | T16 |
-| routing layers | M1-M6 partition, M1-M7 top | no signal above M6 or M7 | R8, T16 |
-| static IR drop | 0.5% partition, 1.5% top | partition 0.458% (VDD), 0.404% (VSS); top 0.784% (VDD), 0.855% (VSS) | R8, T16 |
-| power | none stated | partition 18.53 mW, top 135.3 mW at TT on the workload | R8, T16 |
-| DRC, LVS | clean | 0 markers at both levels (258 rules); LVS by trace passes at both levels (the kit has no deck) | R8, T16 |
+| partition cells (estimate) | about 27,000 | 51,370 cells at synthesis (S = 2, sign-off's count); 57,858 logic cells final | R11 |
+| top's own cells (estimate) | about 15,000 | 36,415 cells at synthesis (sign-off's count), 45,700 logic cells final | T17 |
+| utilization | 52% at floorplan | partition 52.0% at floorplan, 60.9% final; top 55.1% final (its floorplan figure was not taken in T17; 51.7% in T16 on the same floorplan script) | R11, T17 |
+| die | about 1.2 times as wide as tall | 1.20, 108,562 um2 (goal at most 108,600) | T17 |
+| channels between partitions | 12 um or less | 8.00 um | T17 |
+| SLVT share | 35% or less | partition 4.9%, top 4.2% | R11, T17 |
+| core_clk inside the partition | 350 ps or less, skew 80 ps or less | 266.5 to 320.1 ps pin to register at SS, skew 53.6 ps (trunk report, partition part) | R11 |
+| mac_clk | 350 ps or less, skew 80 ps or less | 256.0 ps port to register, skew 25.3 ps slow, 22.3 ps fast | T17 |
+| core_clk to partition pin | 250 ps or less | 198.7, 196.6, 192.4 and 193.7 ps: met | T17 |
+| block-wide skew, gated share | 100 ps, 95% | registers and SRAM clock pins 91.9 ps slow, 86.9 ps fast (the top's registers 449.5 to 540.6 ps slow), after the swap stage's clock-cell swaps (115.2 ps slow before them); 99.2% behind a regional gate; no hold-repair buffer on a clock net | T17 |
+| SRAM clock ahead of its registers | about 50 ps, inside the skew (R8) | 37.1 to 47.9 ps slow, 23.8 to 48.9 ps fast ahead of the mean arrival at the top registers (trunk report); timing into and out of the SRAMs met | T17 |
+| gate enables | setup and hold met, no exception | met: partition gates +20.6 ps, regional gates +342.8 ps, the top's 307 leaf gates +26.2 ps setup at the slow corner | T17 |
+| routing layers | M1-M6 partition, M1-M7 top | no signal above M6 or M7 | R11, T17 |
+| static IR drop | 0.5% partition, 1.5% top | partition 0.43% (VDD), 0.49% (VSS); top 1.12% (VDD), 0.87% (VSS) | R11, T17 |
+| power | none stated | partition 18.31 mW, top 134.5 mW at TT on the workload | R11, T17 |
+| DRC, LVS | clean | 0 judged markers at both levels; LVS by trace passes at both levels (the kit has no deck) | R11, T17 |
 
 The sizing parameter S (round units of the XTS engine, `ROUND_UNITS`) is
 2, the setting nearest the partition estimate. The true sizes are above.
 
 ## Status
+
+The layouts of record, R11 and T17, were built on the RTL of commit
+1595738. R11 (runs/port_route_r11.rst) ran from synthesis at 12 threads;
+its route stage's ECO left one hold miss, -0.5 ps at the fast corner on
+`cfg_enable` into `enable_request`, whose path cells were already RVT at
+their smallest size with no setup room for a buffer, and the swap stage
+(flow/scripts/vt_swap.tcl) now takes such a capture register to a faster
+threshold (SLVT here: +0.7 ps in the flow, +1.2 ps at sign-off). T17
+(runs/top_route_t17.rst) ran from synthesis on R11's views at 10 threads.
+Its first sign-off failed three checks: the crossing list still named the
+ring node's `node_data`, where the mended bridge takes write data into
+`u_bridge.request_data` (signoff/fpe_top.toml now lists it); hold was
+-3.4 ps on `scan_in[24]`, because the route stage's ECO timed the port
+budgets with the SDC written at the tree stage while sign-off reads it on
+the routed wires; and the core chains' last flop in the key store stood
+51.8 ps after the mean of the port registers (limit 50). Its trunk report
+read the block-wide skew at 115.2 ps: the key store's `stage_tweak`
+groups came about 28 ps later on the routed wires than on the tree
+stage's trial route, and a trial with a second balance pass (X8,
+runs/top_tree_x8.rst) could not see that drift. The top's swap stage now
+reads the SDC again on the routed wires and ends with
+flow/fpe_top/skew_swap.tcl, which swaps clock cells outside the trunk to
+another threshold, no wire changed: 20 swaps brought the block-wide skew
+to 91.9 ps, the port registers within 29.1 ps of their mean and hold to
++4.0 ps, with setup at +3.8 ps. Both levels then read SIGNOFF OPEN with
+only the mutant check (and the top's levels check) open; the trunk
+report, flat timing, targets and scan shift pass at both levels.
+
+The paragraphs below describe the earlier layouts as they ran.
 
 RTL freeze: commit 92787b2 ("RTL freeze: coverage joins CI"). From then on
 an RTL change needs a reason from a report, a review finding or a failing
@@ -181,7 +210,7 @@ partition from its global route on it, 190.6 minutes at 12 threads, and
 repeated R7 exactly: the same databases, DEF, netlist and LEF, the same
 parasitics but for the date, and views with the same lines, since the
 partition's ECO places no buffer from hold_fix. Run T16
-(runs/top_route_t16.rst), the top of record, was built on R8's views
+(runs/top_route_t16.rst), the top of record until T17, was built on R8's views
 from the floorplan. Its global route placed 882 hold buffers, counted
 them, and left no endpoint below 0 ps. It then entered the route stage's ECO at +4.5 ps of hold (T15
 +1.5 ps), whose stock repair placed 24 buffers (T15 128), and the one ECO
@@ -311,13 +340,23 @@ Every open item stands in signoff/pending with its figure.
 
 ## Known weaknesses
 
-- The top's registers alone spread over 93.6 ps at the slow corner (T16)
-  and 97 ps on trial X6's route, so the SRAM clock pins have almost no
-  room inside the 100 ps block-wide skew and lose most of their lead, which
-  the hold repair then makes up on their inputs.
+- The tree stage balances the top's clock on a trial global route that
+  read some branches 20 to 28 ps away from the routed wires in T17; the
+  block-wide skew is met only after the swap stage's clock-cell swaps
+  (91.9 ps slow), and the top's setup margin after them is +3.8 ps.
+- flow/fpe_top/balance.tcl reads the SRAM clock pins after the chains
+  have changed and adds each chain's change again (runs/top_tree_x8.rst);
+  T17 ran with it, and it was left, since a change restarts the top at its
+  tree stage.
 - The partition's hold margin is thinnest on `cfg_enable` into
-  `enable_core` (+1.5 ps at the fast corner in R8); widening it needs the
-  partition's ungated subtree balanced at its clock tree.
+  `enable_request` (+1.2 ps at the fast corner in R11), whose register
+  sits on the ungated subtree about 25 ps after the mean register arrival
+  at the fast corner; widening it needs that subtree balanced at the
+  partition's clock tree.
+- The partition's route-stage ECO runs a whole detailed route in a round
+  that changes nothing (R11's third round, about 30 minutes), and the
+  top's route-stage ECO times the port budgets with the SDC of the tree
+  stage, which the swap stage then reads again.
 - A partition's timing view holds one arc per output for both limits, so
   the top repairs hold with the partitions derated early to 0.89.
 - Bench: the update-spacing run reaches the fourth cycle of key-store
@@ -363,6 +402,15 @@ a clean clone with an empty HOME. Further targets:
 | `make scan-shift-port`, `make scan-shift-top` | shift through every scan chain of the newest database of the level |
 | `make check-floorplan`, `make check-floorplan-top` | placed design held to the floorplan targets |
 | `make picture-top`, `make picture-final` | layout pictures, drawn by flow/scripts/layout_picture.py |
+
+On R11 and T17, `make signoff` was not run whole: its parts were run one
+by one in the same build folder (`make signoff-port
+SIGNOFF_PORT_ARGS='--record -j 4'`, then `targets-port` and
+`scan-shift-port-final`; `make signoff-top SIGNOFF_TOP_ARGS='--record -j
+10'` after the swap stage, 31.6 minutes, with `trunk-report`,
+`flat-timing`, `targets-top` and `scan-shift-top-final` beside it), with
+the results above. The gate mutants, straddle rate and four-state run
+read only the RTL and passed on commit 1595738; they were not run again.
 
 On R8 and T16, `make signoff` was not run whole: its parts were run one
 by one in the same build folder (`make signoff-port targets-port
