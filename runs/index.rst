@@ -431,6 +431,16 @@ otherwise. Area is standard-cell area without fill, taps or macros.
      - 0 (deck and router)
      - 7,223
      - `top_route_t17`_
+   * - B4
+     - both
+     - bench: ring reads behind a cut read to this node (42 cases), which catch a ``receive_issued`` flag held clear in ``fpe_ring_node``; bench, coverage and mutants at both levels (scores and survivors unchanged), gate-mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `bench_4`_
 
 .. _port_place_1: port_place_1.rst
 .. _port_place_2: port_place_2.rst
@@ -470,3 +480,4 @@ otherwise. Area is standard-cell area without fill, taps or macros.
 .. _port_route_r11: port_route_r11.rst
 .. _top_tree_x8: top_tree_x8.rst
 .. _top_route_t17: top_route_t17.rst
+.. _bench_4: bench_4.rst

@@ -1797,8 +1797,9 @@ module fpe_tb;
 
   // a request to this node right behind a cut packet
   task automatic test_ring_cuts();
-    packet_t cuts[5];
-    string names[5] = '{"REG_WRITE with hop 3", "CTX_READ with hop 3", "CTX_WRITE", "REG_WRITE", "KEY_STAGE"};
+    packet_t cuts[7];
+    string names[7] = '{"REG_WRITE with hop 3", "CTX_READ with hop 3", "CTX_WRITE", "REG_WRITE", "KEY_STAGE",
+                        "CTX_READ", "REG_READ"};
     packet_t response;
     bit complete;
     int first;
@@ -1819,23 +1820,29 @@ module fpe_tb;
     cuts[2] = make_packet(6'd0, CTX_WRITE, 16'h0133, {chance.next(), chance.next(), chance.next(), chance.next()});
     cuts[3] = make_packet(6'd0, REG_WRITE, 16'h0000, 256'hA);
     cuts[4] = make_packet(6'd0, KEY_STAGE, 16'h0002, {chance.next(), chance.next(), chance.next(), chance.next()});
+    // a cut read to this node may have begun its access before the cut, since its data is due in its own packet
+    cuts[5] = make_packet(6'd0, CTX_READ, 16'h0133, '0);
+    cuts[6] = make_packet(6'd0, REG_READ, 16'h0000, '0);
     cases = 0;
     answered = 0;
 
-    // the idle gap turns with the cut length, so every kind meets 0, 1 and 2 idle cycles
-    for (int kind = 0; kind < 5; kind++)
-      for (int count = 1; count < 8; count++) begin
-        idle = (count + kind) % 3;
-        #100;
-        ring_send_cut(cuts[kind], count, idle, make_packet(6'd0, REG_READ, 16'h0000, '0), first);
-        ring_collect(first, 19, response, complete);
-        cases++;
-        if (complete && packet_word(response, 18) == STATUS_DONE && response[271:16] == 256'h5)
-          answered++;
-        else
-          fail($sformatf("control read behind a %s cut to %0d words, %0d idle cycles, answered %04h with data %08h",
-                         names[kind], count, idle, packet_word(response, 18), response[47:16]));
-      end
+    // the idle gap turns with the cut length, so every kind meets 0, 1 and 2 idle cycles, and a read to this
+    // node meets all three at every length
+    for (int kind = 0; kind < 7; kind++)
+      for (int count = 1; count < 8; count++)
+        for (idle = 0; idle < 3; idle++) begin
+          if (kind < 5 && idle != (count + kind) % 3)
+            continue;
+          #100;
+          ring_send_cut(cuts[kind], count, idle, make_packet(6'd0, REG_READ, 16'h0000, '0), first);
+          ring_collect(first, 19, response, complete);
+          cases++;
+          if (complete && packet_word(response, 18) == STATUS_DONE && response[271:16] == 256'h5)
+            answered++;
+          else
+            fail($sformatf("control read behind a %s cut to %0d words, %0d idle cycles, answered %04h with data %08h",
+                           names[kind], count, idle, packet_word(response, 18), response[47:16]));
+        end
     $display("read behind a cut packet: %0d of %0d cases answered DONE with control", answered, cases);
     reg_read(REG_CONTROL, value);
     if (value != 32'h5)

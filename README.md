@@ -323,9 +323,19 @@ both levels, 30 survivors in all. Two new runs catch two of them:
 counters checked against each other) and `engine_edges` (data unit numbers
 that carry out of 32 and 64 bits inside a frame). For the other 28 no legal
 stimulus changes an output that the specification defines; the record
-gives the reason for each. The bench now has eleven runs. The partition's
-sign-off run on the new bench is SIGNOFF PASS again, with the abort-event
-mutant caught (27 of 30).
+gives the reason for each. The bench then had eleven runs (it has twelve
+now), and the partition's sign-off run on it was SIGNOFF PASS again, with
+the abort-event mutant caught (27 of 30).
+
+Run B4 (runs/bench_4.rst) adds reads to this node to the ring run's cut
+cases: a `CTX_READ` or `REG_READ` cut to 1 to 7 words with 0 to 2 idle
+cycles, behind which the next read must still come back DONE. They catch a
+fault that no other run showed, the `receive_issued` flag of
+`fpe_ring_node` held clear out of reset, which repeats a read's bridge
+access, so that a read right behind a read cut to 2 or 5 words with no
+idle cycle is answered BUSY. The mutant check's scores and survivors at
+both levels are unchanged on that bench; R11 and T17 were signed off on
+the bench before it, and gate simulation has not run the new cases.
 
 Measuring short frames for one of those survivors showed a weakness of
 the engine, which B3 fixed. With three MAC words between frames, 48-byte
