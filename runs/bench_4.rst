@@ -93,6 +93,13 @@ partition. The top's bench alone (``--only design,bench -j 4``) took 35.5 s of
 runs against 35.9 s for the bench before the change; the 40 s above was
 read with the other runs beside it.
 
+``.ci/run`` from a clean clone of commit 09787c2 with an empty HOME
+ended with status 0 in 33.6 minutes: bench 20 of 20, coverage, the top's
+mutant check OPEN on its tool row (526 s), four-state, gate-mutants
+(1,668,888 compares) and straddle rate passed, and the partition's flow
+through placement, its early sign-off and the floorplan checks of both
+levels passed.
+
 Not run
 -------
 
