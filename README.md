@@ -395,7 +395,7 @@ make ci
 runs `signoff run signoff/fpe_top.toml --only lock,design,bench,mutants,coverage`,
 the partition's flow through placement, `signoff run --early` on both
 levels, the floorplan checks of both levels, the four-state simulation,
-the held-open gate mutants and the straddle rate, in about 25 minutes from
+the held-open gate mutants and the straddle rate, in 25 to 35 minutes from
 a clean clone with an empty HOME. Further targets:
 
 | Target | What it does |
